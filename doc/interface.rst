@@ -71,7 +71,8 @@ Layer symbol input
      - carrier 0 to 5; 6 and 7 name no carrier
    * - ``s_axis_tuser[9:0]``
      - in
-     - symbol tags, sampled on the first beat of a symbol only
+     - bit 9 on every beat; the tags in bits 8:0 on the first beat of a
+       symbol only
    * - ``s_axis_tlast``
      - in
      - last beat of one carrier's symbol
@@ -159,9 +160,11 @@ needed beat are ignored and not counted.
 release until the committed configuration has been loaded into the core
 domain.
 
-Sustained rate. The block accepts one beat per cycle when the carriers are
-interleaved so that no carrier receives more than 16 of any 32 consecutive
-accepted beats. A carrier that receives beats faster than one in two over a
+Sustained rate. The block accepts one beat per cycle of CDD symbols when
+the carriers are interleaved so that no carrier receives more than 16 of any
+32 consecutive accepted beats. A lane takes an SFBC beat in four cycles, so
+for SFBC symbols a carrier's share over a window longer than the lane's
+buffering must stay at one beat in four. A carrier that receives beats faster than one in two over a
 longer window back-pressures the input once its lane's buffering fills. Any
 order is mapped correctly.
 
@@ -344,7 +347,8 @@ Where requests meet
        old set, and one accepted after PENDING reads 0 uses the new set;
        in between the order is free, but every symbol uses one whole set
    * - core reset alone
-     - core-domain state, counts and grid contents are cleared; the APB
+     - core-domain state and counts are cleared and the grid buffers are
+       marked empty; the APB
        registers and the committed set are kept, and the committed set is
        transferred again after the reset ends, without a new commit;
        ``s_axis_tready`` stays low until it has loaded, and PENDING reads 1

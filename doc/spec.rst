@@ -1,6 +1,18 @@
 Nontronite-PRM specification
 ============================
 
+``prm_top`` is the precoder and resource-element mapper of a three-sector
+LTE broadcast base station. It takes the layer symbols of six 20 MHz
+carriers from one AXI4-Stream input, precodes them by SFBC or by two-layer
+large-delay CDD, inserts reference symbols, applies a cyclic-delay phase
+ramp and a gain to each of two antenna ports, and sends the grid of each
+carrier on an AXI4-Stream output of its own. It is built on ASAP7 in two
+levels. The carrier lane ``prm_lane`` is hardened once and placed six
+times, and lane n serves carrier n. The top holds the lanes, the APB3
+register file and its clock-domain crossing, the input distributor, the
+reserved-position generators and the output merge. Ports, registers and
+framing are given in the interface document.
+
 Function
 --------
 
@@ -12,7 +24,7 @@ limits an integer to -32768 ... 32767. ``>>>`` is an arithmetic shift to
 the right, which rounds towards minus infinity. Every operation is applied
 to I and Q separately unless a complex product is written. ``k`` is the
 resource element (RE) index in a symbol, 0 to 1199, from the lowest
-subcarrier up; the DC subcarrier is not counted, so k = 599 is subcarrier -1
+subcarrier up. The DC subcarrier is not counted, so k = 599 is subcarrier -1
 and k = 600 is subcarrier +1. The subcarrier number of k is
 
     n(k) = k - 600 for k < 600, and k - 599 for k >= 600.
@@ -24,11 +36,13 @@ STEP1, GAIN0 and GAIN1 (see the interface document, section Registers).
 Reserved positions
 ~~~~~~~~~~~~~~~~~~
 
-Every k of a symbol has one class. With ``v_shift = CELL_ID mod 6``,
+Every k of a symbol has one class. Cell RS, sync and PBCH positions follow
+3GPP TS 36.211 (sections 6.10.1.2, 6.11 and 6.6.4) for normal cyclic prefix
+and two antenna ports. With ``v_shift = CELL_ID mod 6``,
 ``sym`` and ``sf`` the tags, the first rule that applies gives the class:
 
 1. MBSFN region: ``mbsfn = 1`` and ``sym >= 2``. The class is MBSFN RS if
-   ``sym`` is 2 or 10 and k is even, or ``sym`` is 6 and k is odd; all other
+   ``sym`` is 2 or 10 and k is odd, or ``sym`` is 6 and k is even. All other
    k are data.
 2. Cell RS: ``sym`` is 0, 4, 7 or 11 (with ``mbsfn = 1`` only 0). With
    ``l = sym mod 7``, port 0's offset is ``v0 = 0`` for l = 0 and 3 for
@@ -158,3 +172,609 @@ Each port's RE k lands in word ``w = k div 2`` of that port's grid, in bits
 31:0 for even k and 63:32 for odd k, with I in the low half. Word w lies in
 bank ``w div 256`` at address ``w mod 256``. The output beat of RE k carries
 port 0's RE in bits 31:0 and port 1's in bits 63:32.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Notes
+   * - top level
+     - ``prm_top``
+     - sign-off configuration ``signoff/prm_top.toml``
+   * - lane
+     - ``prm_lane``, placed as ``u_lane_0`` to ``u_lane_5``
+     - sign-off configuration ``signoff/prm_lane.toml``. Lane n serves
+       carrier n and drives grid stream n.
+   * - variants
+     - ``base``, ``eco``
+     - the frozen design and the kit update, at both levels
+   * - package
+     - ``prm_pkg``
+     - ``ROT_COEF_W``, ``LYR_CREDITS``, class codes, ``sym_record_t``
+   * - sizing parameter
+     - ``ROT_COEF_W``
+     - rotator coefficient width, 14 bits. 12 to 16 is accepted once trial
+       synthesis gives the area.
+   * - lane port groups
+     - ``lyr_``, ``sym_``, ``rsv_``, ``grd_``, ``scan_``
+     - layer beats, start records, reserved classes, grid read stream, scan
+   * - lane reset
+     - ``lane_rst_n``
+     - synchronous, from the top's core reset pipeline
+   * - wrappers
+     - ``prm_sync``, ``prm_reset_sync``, ``prm_clock_gate``,
+       ``prm_sram_128x64``, ``prm_sram_256x64``
+     - two-stage synchronizer, reset synchronizer, ICG with test enable,
+       SRAM macros
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Logic
+   * - ``core_clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - the lanes and the top, except the register file
+   * - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - the register file and the APB side of ``prm_cfg_cdc``
+
+``apb_clk`` is asynchronous to ``core_clk`` in both modes. In ``func``
+``scan_en`` is 0. In ``shift`` it is held at 1 and both clocks run at
+10 ns.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are asserted low. Each asserts
+asynchronously at its reset synchronizer (``prm_reset_sync``) and is
+released through two stages of its own clock. The synchronizer outputs gate
+the handshake outputs ``s_axis_tready``, ``mN_axis_tvalid`` and
+``apb_pready`` directly, so these fall as soon as the reset is asserted and
+no port completes a transfer while the logic behind it is in reset. All
+other registers take the reset synchronously. In the core domain a short
+register pipeline in the top drives ``lane_rst_n`` two edges after the
+synchronizer, and each lane registers it once more before it fans out.
+A clock gate in front of registers with a reset is forced open while its
+domain is in reset, so a gated register takes the reset at the same edge
+as the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Core domain
+     - APB domain
+   * - core reset alone
+     - Lanes, distributor, generators, merge and counters are cleared.
+       The grid buffers are marked empty, and a grid symbol that was partly
+       sent is not completed. Every carrier is idle. ``s_axis_tready``
+       stays low until the committed set has been reloaded.
+     - Registers and committed set are kept. The reload starts by itself
+       after the release, with PENDING at 1 and CORE_READY at 0 until it
+       ends.
+   * - APB reset alone
+     - The configuration that it holds is kept, and traffic goes on.
+     - Registers and committed set return to their reset values, and a
+       pending transfer is abandoned.
+   * - both together
+     - As alone. After the later release the reset configuration is
+       loaded before ``s_axis_tready`` rises.
+     - As alone.
+
+Because ``s_axis_tready`` rises only after the reload, which takes far
+longer than the lag of ``lane_rst_n``, no beat reaches a lane that is still
+in reset.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The interface document (section Clocks and resets) requires 64
+``core_clk`` periods and at least 50 ns for ``core_rst_n``, and 4
+``apb_clk`` periods for ``apb_rst_n``. They are derived as follows.
+
+The core logic alone needs 6 ``core_clk`` periods: two for the release
+synchronizer, two for the lag of ``lane_rst_n``, one for the lane's
+register of it, and the edge at which the last register, possibly behind a
+clock gate, takes the reset. The longer need is the crossing. At the first
+``core_clk`` edge of a reset, the acknowledges and the loaded flag of
+``prm_cfg_cdc`` fall, and the APB side must see them low before the core
+leaves reset. The reset is then seen on the APB side whatever the phase of
+the handshake, and the reload follows as a fresh transfer. The APB side
+samples these flags through a two-stage synchronizer and one register,
+three ``apb_clk`` periods (30 ns). One
+``apb_clk`` period for the phase between the clocks and one ``core_clk``
+period for the first core edge, which is 10 ns in shift mode, give 50 ns.
+At 943 ps that is 54 ``core_clk`` periods. 64 are required, which leaves
+ten periods of margin and is 60.4 ns in functional mode and 640 ns in
+shift mode.
+
+At the first ``apb_clk`` edge of an APB reset, both requests of the APB
+side fall. The core side must then see the configuration request low
+through its synchronizer and check register, three ``core_clk`` periods,
+so that it discards a transfer that the reset abandoned. That is 2.8 ns in
+functional mode but 30 ns, three ``apb_clk`` periods, in shift mode. One
+period for the first edge and three for the core side give 4 ``apb_clk``
+periods. The release synchronizer keeps the domain in reset for two periods
+more, which covers the phase between the clocks.
+
+Configuration transfer
+----------------------
+
+The register file holds CFG, STEP and GAIN of each carrier as written. A
+COMMIT write copies them into the committed set, 82 bits per carrier
+(``carrier_cfg_t``) and 492 bits in all, which stays in the APB domain.
+``prm_cfg_cdc`` moves the committed set to the core domain by a four-phase
+request and acknowledge through two-stage synchronizers. The set is held
+still while the request is high, and the core side copies it in one cycle
+after the synchronized request rises. An APB reset returns the set to its
+reset values at the same edge at which it drops the request, and the core
+must not load a set that changed under its copy. The core side therefore
+keeps the copy only if the request is still high three ``core_clk``
+periods after it was taken. PENDING reads 1 from the COMMIT write until
+the handshake is idle again, and by then the core uses the new set.
+
+The core domain holds the live copy. At the first beat of each symbol of a
+carrier, the distributor latches that carrier's live configuration with the
+symbol's tags into the start record, which travels with the symbol to its
+lane. A symbol therefore uses one whole set for all of its REs, whatever
+commits follow.
+
+After every core reset the core side has no configuration, and its loaded
+flag, which reads as CORE_READY, is 0. The APB side then starts a
+transfer of the committed set by itself, with PENDING at 1, and
+``s_axis_tready`` stays low until the core has loaded the set. After a
+reset of both domains the committed set holds its reset values, and these
+are loaded. A COMMIT written during the reload is refused with
+``apb_pslverr``, as during any pending commit.
+
+The saturating counts (SHORT, LONG and DROP of each carrier and BAD_DEST,
+19 counts of 16 bits) cross the other way in a second handshake of the same
+kind, which the APB side repeats without pause. On each request the core
+side copies the counts into a snapshot register that has no reset, so a
+core reset cannot change it while the APB side samples it. The APB side
+takes the snapshot when it sees the acknowledge. One round takes about 7
+``apb_clk`` periods in functional mode and about 12 in shift mode
+(estimate), well inside the refresh interval of 64 ``apb_clk`` periods.
+
+Throughput and latency
+----------------------
+
+Sustained case
+~~~~~~~~~~~~~~
+
+The sustained case is two-layer CDD in symbols without reserved REs, on all
+six carriers. A carrier then needs 1200 x 2 = 2400 layer symbols, which is
+600 beats, and the six carriers need 3600 beats. At one beat per cycle the
+input takes 3600 cycles, or 3.39 us, against the 5 us that the slot timeline
+allows (5302 cycles).
+
+A lane maps one RE per port per cycle. A CDD beat carries two REs and an
+SFBC beat four (two pairs), so a lane takes one beat in two cycles in CDD
+and one in four in SFBC. With the carriers interleaved beat by beat, each
+lane receives one beat in six cycles and the input sets the pace.
+
+The testbench sends the sustained case interleaved beat by beat and prints
+``FIGURE symbol_cycles N``. N counts ``core_clk`` cycles from the first
+accepted beat of a symbol to the first output beat of that symbol on the
+last of the six grid streams. The goal is at most 3780 cycles (3.56 us),
+the 3600 cycles of the input and 5% for the pipeline and the buffer swap.
+
+Input order
+~~~~~~~~~~~
+
+The input runs at one beat per cycle as long as no carrier receives more
+than 16 of any 32 consecutive accepted beats. Over longer windows the share
+of a carrier must also stay within its lane's rate, one beat in two in CDD
+and one in four in SFBC, or the lane's buffers fill and back-pressure the
+input. Any order is mapped correctly. Carriers sent one after another take
+about two cycles per beat in CDD.
+
+The lane's input FIFO holds ``LYR_CREDITS`` = 12 beats. The credit loop,
+from a send at the distributor through the two strip stages, the lane's
+port register and FIFO, and the registered ``lyr_credit`` pulse back to the
+counter, is about 8 cycles, so one lane can take a beat in every cycle of a
+run without waiting for credits.
+
+Both layer buffers are single-port, and writes take priority over reads, so
+a run of 16 beats to one carrier stops the buffer reads for 16 cycles. In
+CDD the precoder takes one symbol of each layer per cycle, half a word, so
+the run uses 8 words of each layer's prefetch FIFO. When the run ends the
+first read reaches the FIFO up to three cycles after it is issued (request
+register, SRAM read, output register), which uses up to 2 more words.
+Reads are issued only while the FIFO has room, judged from a count that is
+one cycle old, which holds back 1 word. The prefetch FIFO must hold at
+least 8 + 2 + 1 = 11 words per layer, and it holds 12. The rule leaves at
+least 16 cycles without writes between runs, in which 16 words are read
+and 8 used, so the FIFO regains what the run took before the next one.
+SFBC uses a word in four cycles and needs less.
+
+Grid read
+~~~~~~~~~
+
+A grid read reaches the pins in four cycles when the output is not stalled:
+the lane's output register, the ``grd_`` port register, the top's merge
+stage and the output skid buffer at the pins. The bound is six, which
+leaves two cycles for added registers on the path to the pins.
+
+Lane pipeline
+-------------
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Wrapper
+     - Macro
+     - Count
+     - Size (um)
+   * - layer buffer, one per layer
+     - ``prm_sram_128x64``
+     - ``fakeram7_128x64``
+     - 2
+     - 16.72 x 21.60
+   * - grid, per port two buffers of three banks
+     - ``prm_sram_256x64``
+     - ``fakeram_256x64``
+     - 12
+     - 16.72 x 42.00
+
+Both macros are single-port with no write mask, and their pins lie along
+one long edge on M4. A grid buffer of three banks holds 768 words against
+the 600 of a symbol.
+
+Stages
+~~~~~~
+
+The lane maps one RE per port per cycle. Every valid and ready stage is a
+two-entry skid buffer, so a stall loses no beat and no ready signal passes a
+stage combinationally.
+
+1. Input. The ``lyr_`` port register feeds the input FIFO, and a
+   ``lyr_credit`` pulse is sent for each beat that leaves it. Each beat is
+   written as one word into each layer buffer, which is used as a circular
+   buffer of 128 beats. The address of the last beat of each symbol is
+   queued beside the buffers. A beat with ``lyr_first`` closes an open
+   symbol as if the beat before it had carried ``lyr_last``. In each cycle
+   without a write, a read refills the prefetch FIFO of 12 words per layer
+   if it has room.
+
+2. Precoder. SFBC forms the Alamouti pair from two consecutive data REs,
+   and CDD applies the fixed matrices given under Precoding. The output
+   is a FIFO of RE pairs (port 0, port 1) counted in data REs, not in
+   subcarriers. Each pair is marked when it is the last of its beat or of
+   its symbol.
+
+3. Mapper. A subcarrier counter walks k = 0 to 1199 under the symbol's
+   start record and takes one class per k from the ``rsv_`` FIFO. A data
+   class takes one precoded pair, a reference class takes the Gold value,
+   and sync and PBCH take zero. An SFBC pair can therefore straddle a
+   reserved RE, a word or a bank. If the symbol's data ends before its last
+   data RE, the rest are written as zero and ``sym_short`` is pulsed. If
+   whole beats remain after k = 1199, they are dropped up to the symbol's
+   end and ``sym_long`` is pulsed once. Symbols left over in the last
+   needed beat are dropped without a count.
+
+4. Reference symbols. The Gold generator is seeded with c_init from the
+   start record. A fixed GF(2) jump covers the 1600 steps and the offset of
+   the sequence (20 bits for cell RS, 60 for MBSFN RS), so the first pair of
+   bits is that of m = 0. The generator gives one pair of bits per m, that
+   is every six subcarriers for cell RS and every two for MBSFN RS, as a
+   QPSK value of amplitude ``RS_AMP`` = 5793. A cell RS RE carries the
+   value on its own port and zero on the other, and MBSFN RS goes on port 0
+   only.
+
+5. Rotator and gain, per port, on every RE, reference and zero REs
+   included. The phase accumulator starts at (-600 STEPp) mod 2^16 at
+   k = 0 and adds STEPp per subcarrier, and 2 STEPp from k = 599 to
+   k = 600, which gives STEPp x n(k). A table of the 257 values S(t) at
+   ``ROT_COEF_W`` bits gives cosine and sine. A complex multiply, rounding,
+   the real gain and saturation to 16 bits follow, pipelined to meet 943 ps
+   at SS.
+
+6. Word assembly. Two REs of a port form one 64-bit word, which is written
+   whole. Word w goes to bank w div 256 of the buffer being filled, so
+   banks 0 and 1 are full and bank 2 holds words 512 to 599.
+
+7. Grid read. The other buffer is read one word per port every two cycles.
+   The bank select, 6:1 over both buffers, goes into the lane's 128-bit
+   output register in the read cycle. A 2:1 step then gives one 64-bit beat
+   per cycle into the ``grd_`` port register. The buffers swap when the
+   mapper has finished a symbol and the reader has sent the last beat of
+   the other buffer. Each buffer keeps its symbol's tags for ``grd_user``.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``prm_apb_regs``
+     - APB3 register file in the APB domain, with the global and
+       per-carrier registers, the committed set and the read view of the
+       count snapshot
+   * - ``prm_cfg_cdc``
+     - moves the committed set to the core domain and a snapshot of the
+       counts back, each by a four-phase handshake, and starts the reload
+       after a core reset
+   * - ``prm_distributor``
+     - input skid buffer at the pins, carrier decode, two register stages
+       along the strip and a credit counter per lane. It keeps each
+       carrier idle or open, drops and counts the beats of an idle carrier
+       up to a beat with ``first``, counts beats with TDEST 6 or 7, and
+       latches the start record at each first beat
+   * - ``prm_rsv_gen`` (6)
+     - one per lane, started by the distributor at each first beat. It
+       sends the start record on ``sym_`` and then one class per subcarrier
+       on ``rsv_``.
+   * - ``prm_merge`` (6 paths)
+     - takes the ``grd_`` stream through one skid stage to the output skid
+       buffer at the pins
+   * - ``prm_lane`` (6)
+     - the carrier lanes
+   * - wrappers
+     - ``prm_sync``, ``prm_reset_sync``, ``prm_clock_gate`` and the SRAM
+       wrappers
+
+The saturating counters sit in the core domain beside the distributor and
+take the lanes' ``sym_short`` and ``sym_long`` pulses.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane is a tall rectangle whose height is set by a column of seven
+macros, 21.6 + 6 x 42.0 = 273.6 um. The west column holds layer buffer 0
+and the six grid macros of port 0, mirrored so that their pins face east.
+The east column holds layer buffer 1 and the grid of port 1, with pins
+facing west. The layer buffers are at the south end. The logic lies in the
+channel between the columns, with the input, precoder and output stages at
+the south end and the mapper and rotators above them. The grid read path
+from the farthest macro to the output register, up to about 250 um, is the
+longest wire of the lane, so the order of the banks in a column is chosen
+for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 12 grid macros, 16.72 x 42.00
+     - 8427
+   * - 2 layer-buffer macros, 16.72 x 21.60
+     - 722
+   * - 24,000 cells with scan (estimate)
+     - 3400
+   * - clock tree, setup repair and hold buffers, 25% (estimate)
+     - 850
+   * - taps (estimate)
+     - 100
+   * - total
+     - 13,499
+
+The allowance is 25% because each of the 1034 SRAM data, address and
+control inputs needs about 50 ps of hold repair. Utilization counts all
+standard cells, taps included, and the macros over the core, and is held
+at 52% within one point on the routed lane. The core is then about
+26,000 um2, which is 275.4 um (1020 rows of 0.27 um) by about 94 um. The
+outline is fixed at RTL freeze from the first routed lane.
+
+The lane's ``lyr_``, ``sym_``, ``rsv_`` and ``grd_`` pins, ``sym_short``,
+``sym_long``, the clock and the reset, 311 pins in all, are on the south
+edge within the span of about 60 um between the macro columns, about one
+pin every fourth M5 track. The scan pins are on the north edge.
+
+Top
+~~~
+
+The six lanes stand in one row, lane 0 to lane 5 from west to east, with
+10 um channels between them. A strip about 22 um high below them holds the
+distributor, the merge paths and each lane's ``prm_rsv_gen`` under its
+lane. The register file and ``prm_cfg_cdc`` sit at the west end. The
+strip's height is set by the lane buses that it carries and not by its
+cells, which fill about a fifth of it (15,000 cells, estimate).
+Standard-cell rows exist only in the strip. The channels and side margins
+have no rows and carry a hard placement blockage, because rows there would
+be shorter than the tap rule allows.
+
+The width is 6 x 94 + 5 x 10 = 614 um with side margins of about 5.5 um,
+and the height is 275.4 um of lane over the strip with a few microns at
+the north edge for the scan wiring. The die is about 625 um by 300 um,
+2.1 to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order from west or south
+   * - south
+     - ``s_axis_*`` (144 pins) at the west end, then ``m0_axis_*`` to
+       ``m5_axis_*`` (77 pins each), each below its lane
+   * - west
+     - APB, ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``,
+       ``scan_en``, ``scan_in[51:48]``, ``scan_out[51:48]``
+   * - north
+     - ``scan_in[8n+7:8n]`` and ``scan_out[8n+7:8n]`` above lane n
+
+This order is the downstream neighbour's, and no stream is routed through a
+channel.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Use
+   * - lane
+     - M1, M2
+     - rails of the standard-cell rows
+   * - lane
+     - M5, M6
+     - straps, with the M5 straps crossing the SRAMs' M4 supply pins
+   * - lane
+     - M7
+     - straps that are the lane's supply pins
+   * - top
+     - M1, M2, M5 to M7
+     - rails and straps of the strip
+   * - top
+     - M8, M9
+     - straps that land on the lanes' M7 pins and feed the strip
+
+Signals use M1 to M6 in the lane and M1 to M7 at the top. Supply enters
+through flip-chip bumps, one per rail every 50 um in each direction. Each
+bump is taken as a set of feed points on the M9 straps under its 16 um
+pad, not as one point.
+
+The static drop may reach 2% per rail from bump to cell, and since the
+drops of the two levels add, 0.6% is given to the lane and 1.4% to the top.
+At about 1 W/mm2 the lane is expected near 0.3% and the top near 0.8%
+(estimates). Power is taken at the sustained workload's activity, with
+1.2 mW for each 256x64 macro and 0.7 mW for each 128x64 macro, which is
+15.8 mW of macros per lane.
+
+Clocks and scan
+---------------
+
+``core_clk`` enters on the west edge at the strip and is taken to the
+middle of the strip. From there a balanced tree feeds six taps, one at each
+lane's clock pin in the middle of its south edge, and the strip's own
+clusters. The top's port registers span about 600 um and must lie within
+5% of the period (47 ps) of their mean arrival at every corner, so the tree
+is balanced across the strip and not tapped along a trunk. The top delivers
+each lane's clock pin early by the lane's insertion delay from its timing
+view. In the lane the SRAM clock pins hang on the register tree.
+``apb_clk`` has a small tree at the west end.
+
+Every flip-flop is a scan flip-flop with a synchronous reset, because the
+scan cells of ASAP7 have no asynchronous reset. Only the reset
+synchronizers use asynchronous-reset cells, and they are left out of the
+chains. Clock gates are ASAP7's ICG with the test enable on ``scan_en``,
+which has a buffer tree of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+     - Ports
+   * - lane
+     - 8
+     - ``core_clk``
+     - ``scan_in[7:0]``, ``scan_out[7:0]`` on the north edge
+   * - top
+     - 3
+     - ``core_clk``
+     - ``scan_in[50:48]``, ``scan_out[50:48]``
+   * - top
+     - 1
+     - ``apb_clk``
+     - ``scan_in[51]``, ``scan_out[51]``
+
+No chain crosses clocks. The chains of each level are stitched by location
+after the first global placement and balanced in length.
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - 943 ps
+     - 10 ns
+   * - ``apb_clk``
+     - 10 ns
+     - 10 ns
+   * - uncertainty
+     - 30 ps setup, 8 ps hold
+     - same
+   * - ``s_axis`` inputs and ``mN_axis_tready``
+     - 425 ps max, 0 min
+     - same
+   * - ``s_axis_tready`` and ``mN_axis`` outputs
+     - 380 ps max, 0 min
+     - same
+   * - APB inputs and outputs
+     - 4.5 ns max, 0 min, on ``apb_clk``
+     - same
+   * - port drive and load
+     - ``BUFx2_ASAP7_75t_L``, 4 fF
+     - same
+   * - ``scan_en``
+     - case analysis 0
+     - case analysis 1
+   * - ``scan_in``, ``scan_out``
+     - not timed, because the chains are used only in shift
+     - 5 ns max, 0 min
+   * - crossings between ``core_clk`` and ``apb_clk``
+     - max delay 943 ps without clock latency, hold false path
+     - same
+   * - ``core_rst_n``, ``apb_rst_n``
+     - max delay 943 ps to their synchronizers
+     - same
+
+Port delays count from the mean clock arrival at the port registers. The
+crossings are two-stage synchronizers and buses held still under a
+handshake. Their hold check is void because the receiving side samples a
+bus only after a synchronized request or acknowledge, and 943 ps bounds
+the skew among the bits of a bus to well under the two periods of that
+synchronizer. The reset inputs assert asynchronously and are released through
+their synchronizers, so only a bound on their delay is needed.
+
+Every lane port is registered on both sides of the boundary, so each path
+between the levels runs from a register in one to a register in the other
+with only wire and buffers between. The budget of each lane interface is
+derived in this section from the first placed top.
+
+Setup is checked at SS (0.63 V, 100 C) and hold at FF, and power is taken
+at TT. OCV is 5% on cells and nets and 10% on the SRAMs, whose views are
+typical only, so every figure on an SRAM path is an estimate. SLVT cells
+are held to 28% of the cells of each level, and LVT is not limited.
+
+Kit-update ECO
+--------------
+
+The kit update withdraws the full-adder, half-adder and majority cells and
+the smallest inverter (FAx1, HAxp5, MAJIxp5, MAJx2, MAJx3 and INVxp33) in
+every Vt. It also raises the wire capacitance per unit length by 10% on M1
+to M4 and by 6% on M5 to M7, in both the estimation RC and the extraction
+rules. A script derives the updated kit at build time from the installed
+one, removing those cells from the Liberty and cell LEF files and scaling
+the capacitance.
+
+The ECO reads the frozen lane and top databases, which the unchanged RTL
+and scripts rebuild. It replaces each withdrawn cell by an equivalent made
+of allowed cells, repairs timing incrementally at the updated corners and
+reroutes the nets that it touched. The lane comes first, and the top is
+then timed with the lane's new timing views. The lane outline, pins and
+macro placement stay as frozen. Each level's ``eco`` variant names them in
+its ``[frozen]`` table, carries the updated corners, and is held to the
+same limits as the frozen design. Two results are measured: no withdrawn
+cell remains in any netlist, and the lane outline, pins and macro placement
+equal the frozen ones.

@@ -1,0 +1,173 @@
+Nontronite-PRM design review
+============================
+
+The plan was reviewed before design work by working concrete cases through
+it. R1 to R12 are the findings of the first review and S1 to S5 those of a
+second review of the revised plan. Every finding was accepted and its fix is
+part of the specification. A finding is rated high when the block would put
+wrong REs on the air, lose alignment or fail a sign-off limit in normal
+operation, and medium when the damage is limited to a reset, a stall, a
+count or a margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high, misses the slot
+     - The carrier number in TUSER made TLAST end a whole symbol of one
+       carrier, so carriers came one after another. A lane takes a CDD beat
+       in two cycles, so six carriers of 600 beats took 6400 to 7200 cycles
+       against 5302. Four credits over an 8-cycle loop also held a lane to
+       half a beat per cycle.
+     - The carrier moves to ``s_axis_tdest`` and TLAST closes one carrier's
+       symbol, so carriers interleave. The interface states the order that
+       the rate needs. The lane's input FIFO of 12 beats covers the credit
+       loop.
+     - bench runs ``workload`` (``symbol_cycles`` at most 3780) and
+       ``sequential`` (every RE, carriers in sequence)
+   * - R2
+     - high, wrong channel estimate
+     - Reference REs were inserted after the rotator and gain. With a port 1
+       delay of 8 samples of 2048, the port 1 data had turned 90 degrees at
+       k = 64 while its RS had not, so SFBC combining failed.
+     - Reference and zero REs enter at the mapper, ahead of the rotator and
+       gain, which act on every RE.
+     - bench run ``delay_gain``
+   * - R3
+     - high, all later symbols shifted
+     - Symbol alignment rested on beat counts. A core reset after beat 300
+       of a 600-beat symbol, with the upstream running on, made beat 301 a
+       first beat, and a 599-beat symbol shifted every later one.
+     - TLAST goes into the lane with a queue of last-beat addresses. Short
+       data is filled with zero and excess data dropped, and both are
+       counted. Realignment after a reset is by the first flag (S4).
+     - bench runs ``core_reset`` and ``first_flag`` (short and long
+       symbols, SHORT and LONG counts)
+   * - R4
+     - high, wrong RS values
+     - No lane port carried the symbol and slot numbers, although c_init
+       changes every symbol (8193 at l = 0 and 12289 at l = 4 for cell ID
+       0). A commit between the generator's start and the mapper's end gave
+       RS of one cell ID at the positions of another.
+     - A start record per symbol on ``sym_`` carries the tags and the
+       configuration latched at the first beat. The grid keeps the tags for
+       ``grd_``.
+     - bench run ``commit``
+   * - R5
+     - high, 400 REs per symbol misclassed
+     - With MBSFN period n4, one subframe number is MBSFN in one frame and
+       normal in the next, and the generator could not tell them apart.
+     - ``s_axis_tuser`` carries an MBSFN flag per symbol.
+     - bench run ``mbsfn`` (alternating MBSFN and normal symbols with equal
+       subframe numbers)
+   * - R6
+     - medium, one beat lost at a reset
+     - Resets acted only through the synchronizers. With ``core_rst_n``
+       falling 300 ps before an edge at which ``s_axis_tvalid`` and
+       ``s_axis_tready`` are high, the upstream counted a beat that the
+       block dropped, and the grid streams handed out beats after reset.
+     - The synchronizer outputs assert asynchronously and gate the
+       handshake outputs. The minimum reset lengths cover the lanes' lag and
+       the crossing handshake.
+     - bench run ``resets``
+   * - R7
+     - medium, one beat lost per stall
+     - A plain merge register between two stages with registered ready lost
+       a beat at every falling ``mN_axis_tready``.
+     - Every registered stage of a valid and ready stream is a two-entry
+       skid buffer. The grid read still takes four cycles.
+     - bench run ``backpressure`` (random ready on all six outputs, every
+       RE and the six-cycle read bound checked)
+   * - R8
+     - medium, wrong counts only
+     - Error counters in the APB domain saw core events only through a
+       handshake of 22 to 32 cycles, so ten bad beats in a row counted as
+       one.
+     - Saturating counters in the core domain, with a snapshot moved to the
+       APB side.
+     - bench run ``bad_dest`` (exact count of a burst)
+   * - R9
+     - medium, port timing fails at the top
+     - A clock trunk tapped along the 600 um strip from the west end put
+       lane 5's output registers about 250 ps after the input skid buffer,
+       against a window of 47 ps.
+     - Root at the middle of the strip and a balanced tree to the six lane
+       pins and the strip's clusters.
+     - sign-off ``clocks`` check of ``prm_top`` at SS and FF, flat timing
+       script
+   * - R10
+     - high, fails the IR-drop limit
+     - With one feed point per bump at 50 um, the kit's record of 2.7% at
+       1.6 W/mm2 gives about 1.6% at 1 W/mm2, over the top's share of 1.2%.
+     - Each bump is fed as points under its 16 um pad, and the limit is
+       split as 0.6% in the lane and 1.4% at the top.
+     - sign-off ``ir`` check at both levels
+   * - R11
+     - medium, top fails the tap rule
+     - The 10 um channels and side margins left row segments under 14 um,
+       which got no taps, so the top failed the tap rule, the well check and
+       the early check.
+     - Rows only in the strip, with hard placement blockages in the
+       channels and margins.
+     - sign-off early check of the placed top, floorplan check in CI
+   * - R12
+     - medium, utilization off target
+     - The 15% allowance left out hold buffers for 1034 SRAM inputs (about
+       50 ps each) and taps, so the routed lane came out near 53%.
+     - 25% allowance plus taps. Utilization is measured on the routed lane,
+       52% within one point, and the outline is fixed from the first routed
+       lane.
+     - utilization check of the floorplan script on the routed lane before
+       RTL freeze
+   * - S1
+     - high, all upper REs rotated wrongly
+     - k = 599 is subcarrier -1 and k = 600 is +1. With a delay of 256
+       samples of 2048 (45 degrees per subcarrier) the phase must advance 90
+       degrees across the centre, but an accumulator stepped per k advanced
+       45, which left all 600 upper REs 45 degrees off, RS included.
+     - The phase is STEPp x n(k), so the accumulator adds a second step
+       between k = 599 and k = 600.
+     - bench run ``delay_gain`` (phase ramp against a true cyclic shift
+       across the centre)
+   * - S2
+     - high, mapped with a configuration that APB does not show
+     - A core reset alone returned the core copy of the configuration to
+       reset values while APB still read the committed one, and only a new
+       commit transferred it again.
+     - The committed set is kept in the APB domain and transferred again
+       after every core reset. ``s_axis_tready`` stays low until it has
+       loaded.
+     - bench run ``core_reset``, without a new commit
+   * - S3
+     - high, MBSFN data equalized wrongly
+     - MBSFN RS had no defined port. In CDD with equal layers the data goes
+       on port 0 only, so RS on both ports would make the receiver estimate
+       h0 + h1.
+     - MBSFN RS on port 0 only. MBSFN data is sent in CDD with equal layers
+       and takes the same path.
+     - bench run ``mbsfn`` (data equalized with the RS estimate)
+   * - S4
+     - medium, one symbol lost after a reset
+     - After a core reset the distributor dropped each carrier's beats up to
+       the next TLAST, which discarded an intact first symbol. An output
+       symbol cut by the reset had no TLAST, so a neighbour that frames on
+       TLAST joined two symbols.
+     - First-beat flag in bit 9 of ``s_axis_tuser`` and ``mN_axis_tuser``.
+       After a reset input beats are dropped only until a flagged one, and
+       a flagged output beat ends any unfinished symbol.
+     - bench run ``first_flag``
+   * - S5
+     - medium, misses the 3780-cycle goal but not the slot
+     - With carriers in runs of 16 beats at half rate on average, writes
+       starved the precoder. The 3-word prefetch lasted 6 cycles, the layer
+       buffer filled after about 820 cycles, and the symbol took over 3850
+       cycles.
+     - The interface limits a carrier to 16 of any 32 consecutive beats, and
+       the prefetch FIFO holds at least 12 words per layer.
+     - bench run ``runs16`` (fails above 3780 cycles)
