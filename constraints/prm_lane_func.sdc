@@ -1,0 +1,30 @@
+# core clock
+create_clock -name core_clk -period 943 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical only, so their delays take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# lane ports
+# Each port is registered in the lane and in the top. After 30 ps of
+# uncertainty and 47 ps of skew between the levels, each level gets 433 ps,
+# which leaves 480 ps outside the lane.
+source /opt/signoff/sdc.tcl
+set core_ref [at_mean_arrival core_clk]
+set lane_inputs [delete_from_list [all_inputs] [get_ports core_clk]]
+set_input_delay {*}$core_ref -max 480 $lane_inputs
+set_input_delay {*}$core_ref -min 0 $lane_inputs
+set_output_delay {*}$core_ref -max 480 [all_outputs]
+set_output_delay {*}$core_ref -min 0 [all_outputs]
