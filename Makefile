@@ -1,0 +1,104 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include flow/kit.mk
+include tools/tools.mk
+
+.PHONY: all synth-lane synth-top eq-lane eq-top FORCE
+
+all: synth-lane synth-top eq-lane eq-top
+
+# A stamp holds the sha256 sums of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and never on a new date alone.
+# $(1) files, $(2) further words that the stage depends on
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis libraries
+# Slow corner only, every Vt, SRAM views last.
+SYNTH_LIBS = $(KIT_LIBS_SS)
+SYNTH_MACRO_LIBS = $(KIT_SRAM_LIBS)
+
+# cells that synthesis must not use
+# Every flop needs a scan twin for the later swap (DFFHQN to SDFH), so the
+# Q-output DFFHQx4 and the negative-edge flops are barred. Latches and scan
+# flops are never inferred, and clock gates only stay where the RTL places
+# them. The kit's own bar on the xp and x1p sizes is kept.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF* ICG*
+LANE_DONT_USE = $(SYNTH_DONT_USE) DFFASRHQNx1_*
+TOP_DONT_USE = $(SYNTH_DONT_USE)
+
+SLVT_LIMIT = 28
+
+# RTL files of a level, in the order of its design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# lane synthesis
+LANE_RTL := $(call design_files,designs/prm_lane.json)
+LANE_SDC = constraints/prm_lane_func.sdc
+LANE_SYNTH = build/synth
+
+synth-lane: $(LANE_SYNTH)/prm_lane.v
+
+LANE_SYNTH_INPUTS = designs/prm_lane.json $(LANE_RTL) $(LANE_SDC) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) \
+                    $(SYNTH_TOOL_FILES) flow/kit.mk scripts/vt_share.tcl
+LANE_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(LANE_DONT_USE) $(SLVT_LIMIT)
+
+$(LANE_SYNTH)/prm_lane.inputs: FORCE
+	$(call stamp,$(LANE_SYNTH_INPUTS),$(LANE_SYNTH_WORDS))
+
+$(LANE_SYNTH)/prm_lane.v: $(LANE_SYNTH)/prm_lane.inputs
+	$(call synthesize,prm_lane,$(LANE_SYNTH),$(LANE_SDC),$(LANE_RTL),,lane_rst_n,$(LANE_DONT_USE))
+	$(TCLSH) scripts/vt_share.tcl $@ -slvt_limit $(SLVT_LIMIT) | tee $(LANE_SYNTH)/prm_lane.vt.txt
+
+# lane equivalence
+LANE_EQ = $(LANE_SYNTH)/eq
+
+eq-lane: $(LANE_EQ)/passed
+
+$(LANE_EQ)/inputs: $(LANE_SYNTH)/prm_lane.v FORCE
+	$(call stamp,$(LANE_SYNTH)/prm_lane.v $(LANE_RTL) $(EQUIV_TOOL_FILES),$(EQUIV_TOOL_VERSION))
+
+$(LANE_EQ)/passed: $(LANE_EQ)/inputs
+	rm -f $@
+	$(call check_equivalence,prm_lane,$(LANE_SYNTH)/prm_lane.v,$(LANE_SYNTH)/stages,$(LANE_EQ),$(LANE_RTL),core_clk,)
+	touch $@
+
+# top synthesis, with the hardened lanes as black boxes
+TOP_RTL := $(call design_files,designs/prm_top.json)
+TOP_SDC = constraints/prm_top_func.sdc
+TOP_SYNTH = build/synth_top
+TOP_ASYNC_SCOPE = u_*_reset_sync.*
+
+synth-top: $(TOP_SYNTH)/prm_top.v
+
+TOP_SYNTH_INPUTS = designs/prm_top.json $(TOP_RTL) $(TOP_SDC) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) \
+                   $(SYNTH_TOOL_FILES) flow/kit.mk scripts/vt_share.tcl
+TOP_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(TOP_DONT_USE) $(SLVT_LIMIT) $(TOP_ASYNC_SCOPE)
+
+$(TOP_SYNTH)/prm_top.inputs: FORCE
+	$(call stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_WORDS))
+
+$(TOP_SYNTH)/prm_top.v: $(TOP_SYNTH)/prm_top.inputs
+	$(call synthesize,prm_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RTL),prm_lane,core_rst_n apb_rst_n,$(TOP_DONT_USE))
+	$(TCLSH) scripts/vt_share.tcl $@ -slvt_limit $(SLVT_LIMIT) -async_scope '$(TOP_ASYNC_SCOPE)' \
+	    | tee $(TOP_SYNTH)/prm_top.vt.txt
+
+# top equivalence, lanes compared at their pins
+TOP_EQ = $(TOP_SYNTH)/eq
+
+eq-top: $(TOP_EQ)/passed
+
+$(TOP_EQ)/inputs: $(TOP_SYNTH)/prm_top.v FORCE
+	$(call stamp,$(TOP_SYNTH)/prm_top.v $(TOP_RTL) $(EQUIV_TOOL_FILES),$(EQUIV_TOOL_VERSION))
+
+$(TOP_EQ)/passed: $(TOP_EQ)/inputs
+	rm -f $@
+	$(call check_equivalence,prm_top,$(TOP_SYNTH)/prm_top.v,$(TOP_SYNTH)/stages,$(TOP_EQ),$(TOP_RTL),core_clk apb_clk,prm_lane)
+	touch $@
+
+FORCE:
