@@ -1,4 +1,4 @@
-set options [dict merge {dont_use {} blackbox {} resets {} threads 4} $argv]
+set options [dict merge {dont_use {} blackbox {} resets {} clock_gate {} threads 4} $argv]
 foreach key [dict keys $options] {
     set $key [dict get $options $key]
 }
@@ -38,6 +38,13 @@ read_sdc -read_dir /opt/signoff $sdc
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
+}
+
+# clock gating
+# Register banks of 16 bits or more that share an enable get a gate in place
+# of their hold multiplexers.
+if {[llength $clock_gate]} {
+    set_clock_gating -cells $clock_gate -min_bits 16
 }
 
 # build
