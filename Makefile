@@ -26,9 +26,13 @@ SYNTH_MACRO_LIBS = $(KIT_SRAM_LIBS)
 # cells that synthesis must not use
 # Every flop needs a scan twin for the later swap (DFFHQN to SDFH), so the
 # Q-output DFFHQx4 and the negative-edge flops are barred. Latches and scan
-# flops are never inferred, and clock gates only stay where the RTL places
-# them. The kit's own bar on the xp and x1p sizes is kept.
-SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF* ICG*
+# flops are never inferred. The kit's own bar on the xp and x1p sizes is kept.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF*
+
+# clock gating
+# Enabled register banks of 16 bits or more get this gate in place of their
+# hold multiplexers. It saves about a quarter of the lane's cells.
+SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
 LANE_DONT_USE = $(SYNTH_DONT_USE) DFFASRHQNx1_*
 TOP_DONT_USE = $(SYNTH_DONT_USE)
 
@@ -46,7 +50,7 @@ synth-lane: $(LANE_SYNTH)/prm_lane.v
 
 LANE_SYNTH_INPUTS = designs/prm_lane.json $(LANE_RTL) $(LANE_SDC) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) \
                     $(SYNTH_TOOL_FILES) flow/kit.mk scripts/vt_share.tcl
-LANE_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(LANE_DONT_USE) $(SLVT_LIMIT)
+LANE_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(LANE_DONT_USE) $(SYNTH_CLOCK_GATE) $(SLVT_LIMIT)
 
 $(LANE_SYNTH)/prm_lane.inputs: FORCE
 	$(call stamp,$(LANE_SYNTH_INPUTS),$(LANE_SYNTH_WORDS))
@@ -78,7 +82,7 @@ synth-top: $(TOP_SYNTH)/prm_top.v
 
 TOP_SYNTH_INPUTS = designs/prm_top.json $(TOP_RTL) $(TOP_SDC) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) \
                    $(SYNTH_TOOL_FILES) flow/kit.mk scripts/vt_share.tcl
-TOP_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(TOP_DONT_USE) $(SLVT_LIMIT) $(TOP_ASYNC_SCOPE)
+TOP_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(TOP_DONT_USE) $(SYNTH_CLOCK_GATE) $(SLVT_LIMIT) $(TOP_ASYNC_SCOPE)
 
 $(TOP_SYNTH)/prm_top.inputs: FORCE
 	$(call stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_WORDS))

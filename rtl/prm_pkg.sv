@@ -1,7 +1,7 @@
 package prm_pkg;
 
   // sizing
-  localparam int ROT_COEF_W = 14;
+  localparam int ROT_COEF_W = 16;
   localparam int LYR_CREDITS = 12;
   localparam int NUM_CARRIERS = 6;
   localparam int NUM_RE = 1200;
