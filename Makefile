@@ -105,4 +105,7 @@ $(TOP_EQ)/passed: $(TOP_EQ)/inputs
 	$(call check_equivalence,prm_top,$(TOP_SYNTH)/prm_top.v,$(TOP_SYNTH)/stages,$(TOP_EQ),$(TOP_RTL),core_clk apb_clk,prm_lane)
 	touch $@
 
+# layout
+include flow/lane/lane.mk
+
 FORCE:

@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+read_db $::env(LANE_BUILD)/pdn.odb
+source [file join [file dirname [info script]] kit.tcl]
+source $::env(LANE_RC)
+set_dont_use $::env(LANE_DONT_USE)
+set_routing_layers -signal $lane_signal_layers -clock $lane_clock_layers
+
+# constraints
+# A constraint that names a missing port or pin only warns, so any warning
+# while reading stops the run.
+tee -variable sdc_log [list read_sdc $::env(LANE_FUNC_SDC)]
+if {[regexp -line {^\[(WARNING|ERROR)[^\n]*} $sdc_log message]} {
+  error "constraints: $message"
+}
+
+# first global placement
+global_placement -timing_driven -density $lane_place_density
+
+# scan chains
+stitch_scan_chains $lane_scan_chains $lane_scan_in $lane_scan_out
+
+# every endpoint timed
+tee -variable setup_log {check_setup -unconstrained_endpoints -verbose}
+if {[string trim $setup_log] ne ""} {
+  error "constraints leave endpoints untimed"
+}
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $lane_setup_margin
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# results
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -format end -group_path_count 5
+report_design_area
+report_cell_usage
+
+write_db $::env(LANE_BUILD)/place.odb
+write_def $::env(LANE_BUILD)/place.def
+write_abstract_lef $::env(LANE_BUILD)/prm_lane.lef

@@ -1,0 +1,61 @@
+# outline
+set lane_rows 1020
+# One row of margin above and below the core keeps the outer rails, which
+# straddle the row edge, inside the die.
+set lane_core_margin 0.27
+set lane_core_width {}
+if {[info exists ::env(LANE_CORE_WIDTH)] && $::env(LANE_CORE_WIDTH) ne ""} {
+  set lane_core_width $::env(LANE_CORE_WIDTH)
+}
+set lane_utilization 0.52
+set lane_cell_growth 0.25
+
+# macros
+set lane_layer_buffer_master fakeram7_128x64
+set lane_grid_master fakeram_256x64
+set lane_layer_buffer_pattern {u_layer_buf(\d)}
+set lane_grid_pattern {u_grid_p(\d)_b(\d)_bank(\d)}
+# Stacked macros keep 0.288 um apart, which puts the VDD and VSS pins of
+# neighbours beyond the wide-metal spacing on M4 and keeps every macro on the
+# M4 track pitch.
+set lane_macro_gap 0.288
+set lane_macro_pitch 0.048
+set lane_macro_row_halo 1.08
+set lane_hold_strip_width 4.32
+set lane_hold_strip_density 50
+
+# rows and taps
+set lane_site asap7sc7p5t
+set lane_tap_master TAPCELL_ASAP7_75t_R
+set lane_tap_distance 25
+
+# pins
+set lane_pin_layer M5
+set lane_pin_edge_margin 2.0
+set lane_clock_port core_clk
+
+# scan
+set lane_scan_chains 8
+set lane_scan_enable scan_en
+set lane_scan_in scan_in
+set lane_scan_out scan_out
+
+# power grid
+set lane_rail_width 0.018
+set lane_m5_width 0.12
+set lane_m5_pitch 5.4
+set lane_m5_offset 0.3
+set lane_m6_width 0.288
+set lane_m6_pitch 5.4
+set lane_m6_offset 0.5
+set lane_m7_width 0.544
+set lane_m7_pitch 10.8
+set lane_m7_offset 2.0
+
+# routing
+set lane_signal_layers M2-M6
+set lane_clock_layers M4-M6
+
+# placement
+set lane_place_density 0.32
+set lane_setup_margin 0

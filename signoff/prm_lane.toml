@@ -1,0 +1,43 @@
+include = "signoff/prm_lane.limits.toml"
+name = "prm_lane-$variant"
+design = "designs/prm_lane.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/synth/prm_lane.v"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prm_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prm_lane_shift.sdc"]
+
+# lane port budgets: every port is registered on both sides of the boundary,
+# and each level takes 433 ps of the 866 ps left after setup uncertainty and
+# the 47 ps allowed between the two levels' clock means
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after the first global placement"

@@ -1,0 +1,74 @@
+include = "signoff/prm_top.limits.toml"
+name = "prm_top-$variant"
+design = "designs/prm_top.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/synth_top/prm_top.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prm_top_shift.sdc"]
+
+# scan and shift-mode budgets, which the specification's limits leave open
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.38]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.38]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "prm_lane"
+lef = "build/lane/prm_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/prm_lane_SS.lib", typical = "build/lane/prm_lane_TT.lib", fast = "build/lane/prm_lane_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after the first global placement, in the lanes and in the top"
