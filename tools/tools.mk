@@ -1,5 +1,6 @@
 GATESYN = gatesyn
 EQCHECK = eqcheck
+PNR = laypnr -no_splash
 TCLSH = tclsh
 TOOL_THREADS = 4
 
