@@ -5,7 +5,7 @@ SHELL = /bin/bash
 include flow/kit.mk
 include tools/tools.mk
 
-.PHONY: all synth-lane synth-top eq-lane eq-top FORCE
+.PHONY: all synth-lane synth-top eq-lane eq-top ci ci-model ci-function ci-lane ci-early FORCE
 
 all: synth-lane synth-top eq-lane eq-top
 
@@ -107,5 +107,31 @@ $(TOP_EQ)/passed: $(TOP_EQ)/inputs
 
 # layout
 include flow/lane/lane.mk
+
+# continuous integration
+# The model's self-test and its cases, the testbench at both levels, the
+# lane through placement with its floorplan check and equivalence, and the
+# early sign-off of each level's constraints.
+SIGNOFF = signoff
+CI_OUT = build/ci
+CI_CHECKS = lock,design,bench
+
+ci: ci-model ci-function ci-lane ci-early
+
+ci-model:
+	python3 model/test_model.py
+	rm -rf $(CI_OUT)/cases
+	python3 model/gen_cases.py --out $(CI_OUT)/cases > /dev/null
+	diff -r -q tests/cases $(CI_OUT)/cases --exclude README.rst
+
+ci-function:
+	$(SIGNOFF) run signoff/prm_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/prm_lane.toml --only $(CI_CHECKS) --out $(CI_OUT)/lane_function
+
+ci-lane: eq-lane lane-check lane-check-fails
+
+ci-early: lane-place synth-top
+	$(SIGNOFF) run signoff/prm_lane.toml --early $(LANE_PD)/place.def --out $(CI_OUT)/lane_early
+	$(SIGNOFF) run signoff/prm_top.toml --early $(TOP_SYNTH)/prm_top.v --out $(CI_OUT)/top_early
 
 FORCE:

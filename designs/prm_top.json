@@ -86,7 +86,8 @@
   "model": "model/prm_model.py",
   "macros": [
     "fakeram7_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "prm_lane"
   ],
   "platform": "asap7",
   "flow": {
