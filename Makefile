@@ -108,6 +108,10 @@ $(TOP_EQ)/passed: $(TOP_EQ)/inputs
 # layout
 include flow/lane/lane.mk
 
+# own checks: scan shift and four-state reset
+include tools/sim.mk
+include flow/checks.mk
+
 # continuous integration
 # The model's self-test and its cases, the testbench at both levels, the
 # lane through placement with its floorplan check and equivalence, and the

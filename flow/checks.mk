@@ -1,0 +1,105 @@
+CHECKS = build/checks
+CHECK_LANE_DB ?= build/lane/place.odb
+CHECK_TOP_DB ?= build/top/place.odb
+CHECK_LANE_CHAINS = 8
+# 48 chains pass through the six lanes and 4 belong to the top
+CHECK_TOP_CHAINS = 52
+
+CHECK_CELLS = $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(KIT_DIR)/verilog/stdcell/empty.v
+CHECK_SRAM_MODELS = $(sort $(wildcard tb/models/*.v))
+
+.PHONY: check-scan-lane check-scan-top check-scan-fails check-reset-x check-reset-x-fails
+
+# netlists of the placed or routed databases
+$(CHECKS)/lane/prm_lane.v: $(CHECK_LANE_DB) scripts/scan_shift.tcl
+	mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(PNR) -exit scripts/scan_shift.tcl 2>&1 | tee $(@D)/netlist.log
+	test -s $@
+
+$(CHECKS)/top/prm_top.v: $(CHECK_TOP_DB) scripts/scan_shift.tcl
+	mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(PNR) -exit scripts/scan_shift.tcl 2>&1 | tee $(@D)/netlist.log
+	test -s $@
+
+# testbench inputs of one netlist
+# $(1) folder, $(2) netlists, $(3) top, $(4) chains, $(5) clocks
+define scan_prepare
+	python3 scripts/scan_shift.py $(addprefix --netlist ,$(2)) --top $(3) --chains $(4) \
+	    $(addprefix --clock ,$(5)) --hold-high 'rst_n$$' --unscanned '^DFFASRHQN' \
+	    --cells $(CHECK_CELLS) --models $(CHECK_SRAM_MODELS) \
+	    --testbench tests/scan/scan_shift_tb.sv --out $(1)
+endef
+
+# shift through every chain
+# $(1) folder
+define scan_shift
+	$(call simulate_netlist,$(1)/scan_shift.f,scan_shift_tb) 2>&1 | tee $(1)/scan_shift.log
+	grep -q '^scan: PASS' $(1)/scan_shift.log
+endef
+
+$(CHECKS)/lane/scan/scan_shift.f $(CHECKS)/lane/scan/netlist.f &: $(CHECKS)/lane/prm_lane.v \
+    scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	$(call scan_prepare,$(CHECKS)/lane/scan,$<,prm_lane,$(CHECK_LANE_CHAINS),core_clk)
+
+check-scan-lane: $(CHECKS)/lane/scan/scan_shift.f
+	$(call scan_shift,$(CHECKS)/lane/scan)
+
+# The top runs flat with the lane's netlist, so its test covers the lane
+# chains through the top's pins as well.
+$(CHECKS)/top/scan/scan_shift.f: $(CHECKS)/top/prm_top.v $(CHECKS)/lane/prm_lane.v \
+    scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	$(call scan_prepare,$(CHECKS)/top/scan,$(CHECKS)/top/prm_top.v $(CHECKS)/lane/prm_lane.v,prm_top,$(CHECK_TOP_CHAINS),core_clk apb_clk)
+
+check-scan-top: $(CHECKS)/top/scan/scan_shift.f
+	$(call scan_shift,$(CHECKS)/top/scan)
+
+# The test must refuse a lane whose first scan flop takes a constant, and one
+# in which a flop takes the scan input of its predecessor, so that the
+# predecessor drops out of its chain.
+# $(1) folder, $(2) message
+define scan_must_fail
+	$(call scan_prepare,$(1),$(1)/prm_lane.v,prm_lane,$(CHECK_LANE_CHAINS),core_clk)
+	! $(call simulate_netlist,$(1)/scan_shift.f,scan_shift_tb) > $(1)/scan_shift.log 2>&1
+	grep '$(2)' $(1)/scan_shift.log
+endef
+
+check-scan-fails: $(CHECKS)/lane/prm_lane.v
+	mkdir -p $(CHECKS)/lane_cut $(CHECKS)/lane_skip
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $< > $(CHECKS)/lane_cut/prm_lane.v
+	$(call scan_must_fail,$(CHECKS)/lane_cut,never returned its pattern)
+	gawk 'BEGIN { RS = ";" } \
+	    FNR == NR && /^\s*SDF/ && match($$0, /\.QN\(([^)]*)\)/, qn) && match($$0, /\.SI\(([^)]*)\)/, si) \
+	        { scan_input[qn[1]] = si[1] } \
+	    FNR == NR { next } \
+	    !done && /^\s*SDF/ && match($$0, /\.SI\(([^)]*)\)/, si) && si[1] in scan_input \
+	        { sub(/\.SI\([^)]*\)/, ".SI(" scan_input[si[1]] ")"); done = 1 } \
+	    { printf "%s%s", $$0, RT }' $< $< > $(CHECKS)/lane_skip/prm_lane.v
+	$(call scan_must_fail,$(CHECKS)/lane_skip,the chains hold)
+
+# no unknown control output after the minimum resets, RTL top and lane netlist
+CHECK_RESET_BENCH = scripts/four_state_reset.sv
+
+check-reset-x: $(CHECKS)/lane/scan/netlist.f
+	mkdir -p $(CHECKS)/reset
+	printf '%s\n' $(abspath $(CHECK_CELLS) $(CHECK_SRAM_MODELS) $(TOP_RTL) $(CHECK_RESET_BENCH)) \
+	    > $(CHECKS)/reset/rtl.f
+	$(call simulate,$(CHECKS)/reset/rtl.f,four_state_reset_top) 2>&1 | tee $(CHECKS)/reset/rtl.log
+	grep -q '^reset: PASS' $(CHECKS)/reset/rtl.log
+	{ cat $<; echo $(abspath $(CHECK_RESET_BENCH)); } > $(CHECKS)/reset/lane.f
+	$(call simulate_netlist,$(CHECKS)/reset/lane.f,four_state_reset_lane) 2>&1 | tee $(CHECKS)/reset/lane.log
+	grep -q '^reset: PASS' $(CHECKS)/reset/lane.log
+
+# The check must refuse an RTL copy in which the loaded flag of the
+# configuration crossing has no reset, which leaves s_axis_tready unknown.
+CHECK_RESET_FAILS = $(CHECKS)/reset_fails
+
+check-reset-x-fails:
+	rm -rf $(CHECK_RESET_FAILS)
+	mkdir -p $(CHECK_RESET_FAILS)/rtl
+	cp $(TOP_RTL) $(CHECK_RESET_FAILS)/rtl/
+	sed -i "/cfg_loaded <= 1'b0;/d" $(CHECK_RESET_FAILS)/rtl/prm_cfg_cdc.sv
+	printf '%s\n' $(abspath $(CHECK_CELLS) $(CHECK_SRAM_MODELS) \
+	    $(addprefix $(CHECK_RESET_FAILS)/rtl/,$(notdir $(TOP_RTL))) $(CHECK_RESET_BENCH)) \
+	    > $(CHECK_RESET_FAILS)/rtl.f
+	! $(call simulate,$(CHECK_RESET_FAILS)/rtl.f,four_state_reset_top) > $(CHECK_RESET_FAILS)/rtl.log 2>&1
+	grep 'reset: s_axis_tready is x' $(CHECK_RESET_FAILS)/rtl.log

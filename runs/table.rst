@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the SS corner
+in functional mode; before the clock tree they are with ideal clocks.
+Records of the runs marked with a name are in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-w12-w16
+     - lane
+     - d1b970e
+     - synthesis, six builds
+     - -66 to -33 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,312 to 13,175
+     - synth_width.rst
+   * - lane-place-1
+     - lane
+     - 71fe002
+     - detailed placement (netlist without inferred gates, 28,984 cells)
+     - +19.6
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - core 104.2 x 275.4
+     -
+   * - lane-place-2
+     - lane
+     - ceeed90
+     - detailed placement (gated netlist, ROT_COEF_W = 16)
+     - +12.5
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - core 99.6 x 275.4, 48.9% utilization
+     -
