@@ -81,9 +81,9 @@ count or a margin.
      - A plain merge register between two stages with registered ready lost
        a beat at every falling ``mN_axis_tready``.
      - Every registered stage of a valid and ready stream is a two-entry
-       skid buffer. The grid read still takes four cycles.
+       skid buffer. The grid read takes four or five cycles.
      - bench run ``backpressure`` (random ready on all six outputs, every
-       RE and the six-cycle read bound checked)
+       RE checked) and the read-latency harness (at most six cycles)
    * - R8
      - medium, wrong counts only
      - Error counters in the APB domain saw core events only through a

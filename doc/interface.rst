@@ -203,8 +203,10 @@ partly sent is not completed. A receiver must treat a beat with ``first`` as
 the end of any unfinished symbol.
 
 Grid read latency. From the cycle in which a lane reads a grid word to the
-cycle in which the beat is valid at ``mN_axis_tdata`` takes four cycles when
-the output is not stalled, and at most six is required.
+cycle in which its first beat is valid at ``mN_axis_tdata`` takes four
+cycles when the word finds the output path empty, and five when it follows
+the previous word's second beat. At most six is required, with the output
+not stalled.
 
 APB3 slave
 ----------

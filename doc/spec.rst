@@ -403,10 +403,12 @@ SFBC uses a word in four cycles and needs less.
 Grid read
 ~~~~~~~~~
 
-A grid read reaches the pins in four cycles when the output is not stalled:
-the lane's output register, the ``grd_`` port register, the top's merge
-stage and the output skid buffer at the pins. The bound is six, which
-leaves two cycles for added registers on the path to the pins.
+A grid read reaches the pins in four cycles when the word finds the output
+path empty: the lane's output register, the ``grd_`` port register, the
+top's merge stage and the output skid buffer at the pins. A word read while
+the previous word's second beat is still in the lane's output register waits
+one cycle more, so the longest read to the pins without a stall is five
+cycles. The bound is six.
 
 Lane pipeline
 -------------
