@@ -17,6 +17,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fak
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# scan held off
+# Functional mode runs with scan_en low; shift mode times its tree at 10 ns.
+set_case_analysis 0 [get_ports scan_en]
+
 # lane ports
 # Each port is registered in the lane and in the top. After 30 ps of
 # uncertainty and 47 ps of skew between the levels, each level gets 433 ps,

@@ -66,8 +66,10 @@ set_output_delay {*}$apb_ref -max 4500 $apb_outputs
 set_output_delay {*}$apb_ref -min 0 $apb_outputs
 
 # scan
-# scan_en reaches every flop of the top and the six lanes, so most of the
-# period is left to its buffer tree.
+# Functional mode runs with scan_en low. Its tree reaches every flop of the
+# top and the six lanes across the die, and it is timed at 10 ns in shift
+# mode.
+set_case_analysis 0 [get_ports scan_en]
 set_input_delay {*}$core_ref -max 200 [get_ports scan_en]
 set_input_delay {*}$core_ref -min 0 [get_ports scan_en]
 set_input_delay {*}$core_ref -max 425 [get_ports scan_in*]
