@@ -107,6 +107,7 @@ $(TOP_EQ)/passed: $(TOP_EQ)/inputs
 
 # layout
 include flow/lane/lane.mk
+include flow/top/top.mk
 
 # own checks: scan shift and four-state reset
 include tools/sim.mk

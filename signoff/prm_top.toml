@@ -1,4 +1,4 @@
-include = "signoff/prm_top.limits.toml"
+include = ["signoff/prm_top.limits.toml", "signoff/prm_top.power.toml"]
 name = "prm_top-$variant"
 design = "designs/prm_top.json"
 
@@ -72,3 +72,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after the first global placement, in the lanes and in the top"
+
+# the committed feed points are the ones the power grid script writes
+[[rebuilt]]
+committed = "signoff/prm_top.power.toml"
+built = "build/top/power_sources.toml"

@@ -1,0 +1,109 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] views.tcl]
+read_liberty $::env(TOP_LANE_LIB)
+set_thread_count $::env(TOP_THREADS)
+
+read_db $::env(TOP_BUILD)/scan.odb
+read_sdc $::env(TOP_SDC)
+source $::env(KIT_RC)
+# The platform leaves M8 and M9 without resistance, which stops the drop
+# analysis (PSM-0021), so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance $top_m8_resistance
+set_layer_rc -layer M9 -resistance $top_m9_resistance
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+global_placement -timing_driven -density $top_place_density
+
+source [file join [file dirname [info script]] stitch.tcl]
+
+# constraints cover every endpoint
+with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints -no_clock}
+puts $unconstrained
+if {[regexp {There (is|are) [1-9]} $unconstrained]} {
+  error "place: unconstrained or unclocked endpoints"
+}
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $top_setup_margin
+detailed_placement
+global_connect
+check_placement
+
+# units under their lanes
+# Each lane's output path must stay under that lane, between the midpoints of
+# the channels beside it, so that no grid stream crosses the die.
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend lanes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set lanes [lsort -integer -index 0 $lanes]
+set die [$block getDieArea]
+set bounds [list [$die xMin]]
+for {set index 1} {$index < [llength $lanes]} {incr index} {
+  lappend bounds [expr {([lindex $lanes $index-1 1] + [lindex $lanes $index 0]) / 2}]
+}
+lappend bounds [$die xMax]
+for {set index 0} {$index < [llength $lanes]} {incr index} {
+  set west [lindex $bounds $index]
+  set east [lindex $bounds $index+1]
+  foreach pattern $top_lane_units {
+    set prefix "[format $pattern $index]."
+    set xs {}
+    foreach inst [$block getInsts] {
+      if {[string first $prefix [$inst getName]] == 0} {
+        lappend xs [[$inst getBBox] xCenter]
+      }
+    }
+    if {![llength $xs]} {
+      error "place: no registers in [format $pattern $index]"
+    }
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    puts [format "place: %-12s %4d registers at x %6.1f to %6.1f um, lane %d spans %6.1f to %6.1f um" \
+      [format $pattern $index] [llength $xs] [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] \
+      $index [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
+    if {$pattern in $top_lane_bound_units && ($low < $west || $high > $east)} {
+      error "place: [format $pattern $index] leaves the span of lane $index"
+    }
+  }
+}
+
+# scan enable tree
+set enable_loads [llength [[[$block findBTerm $top_scan_enable] getNet] getITerms]]
+puts "place: $top_scan_enable port drives $enable_loads pins"
+if {$enable_loads > $top_scan_enable_fanout} {
+  error "place: $top_scan_enable has no buffer tree"
+}
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# strip utilization
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+puts [format "place: cells %.1f um2 in %.1f um2 of rows, strip utilization %.1f%%" \
+  [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] [expr {100 * $cell_area / $row_area}]]
+report_design_area
+
+write_db $::env(TOP_BUILD)/place.odb
+write_def $::env(TOP_BUILD)/place.def
+write_verilog $::env(TOP_BUILD)/place.v

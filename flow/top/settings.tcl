@@ -1,0 +1,79 @@
+set top_design prm_top
+set top_lane_master prm_lane
+set top_lane_count 6
+set top_site asap7sc7p5t
+set top_tap_master TAPCELL_ASAP7_75t_R
+set top_tap_distance 25
+
+# floorplan
+# Lane origins sit on a 0.576 um grid, a common multiple of the M3, M5 and M7
+# track pitches, so that every lane pin lands on a top-level track.
+set top_lane_grid 0.576
+set top_channel_width 10.0
+set top_channel_limit 12.0
+set top_side_margin 5.4
+set top_core_inset 1.08
+set top_strip_rows 81
+set top_aspect_limit 2.2
+set top_strip_to_lane_rows 2
+set top_north_margin 1.08
+
+# pins
+set top_south_pin_layer M5
+set top_north_pin_layer M5
+set top_west_pin_layer M4
+set top_south_pin_pitch 0.384
+set top_north_pin_pitch 0.384
+set top_west_pin_pitch 0.192
+set top_corner_keepout 2.0
+set top_pin_group_gap 2.0
+set top_input_prefixes {s_axis_tdata s_axis_tdest s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready}
+set top_output_prefixes {axis_tdata axis_tuser axis_tlast axis_tvalid axis_tready}
+set top_west_ports {core_clk core_rst_n apb_clk apb_rst_n apb_psel apb_penable apb_pwrite
+  apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr scan_en}
+
+# power grid
+set top_rail_width 0.018
+set top_m5_width 0.12
+set top_m5_pitch 5.4
+set top_m5_offset 0.3
+set top_m6_width 0.288
+set top_m6_pitch 5.4
+set top_m6_offset 0.513
+set top_m7_width 0.544
+set top_m7_pitch 10.8
+set top_m7_offset 1.0
+set top_m8_width 1.6
+set top_m8_pitch 8.0
+set top_m8_offset 1.0
+set top_m9_width 1.6
+set top_m9_pitch 8.0
+set top_m9_offset 2.0
+set top_m67_cut_pitch 0.078
+set top_m89_cut_pitch 0.114
+set top_m8_resistance 8.4e-3
+set top_m9_resistance 8.9e-3
+
+# bumps
+set top_bump_pitch 50.0
+set top_bump_pad 16.0
+set top_bump_points_per_strap 4
+
+# scan
+set top_scan_enable scan_en
+set top_scan_in scan_in
+set top_scan_out scan_out
+set top_scan_first_bit 48
+set top_scan_clocks {core_clk core_clk core_clk apb_clk}
+set top_scan_enable_fanout 16
+
+# routing
+set top_signal_layers M2-M7
+set top_clock_layers M4-M7
+
+# placement
+set top_place_density 0.7
+set top_setup_margin 0
+# units of lane %d, and those that must stay under it
+set top_lane_units {u_rsv_gen_%d u_merge_%d}
+set top_lane_bound_units {u_merge_%d}

@@ -1,0 +1,95 @@
+TOP_PD = build/top
+TOP_PD_FLOW = flow/top
+TOP_PD_THREADS = 4
+TOP_PD_NETLIST ?= build/synth_top/prm_top.v
+TOP_PD_SDC ?= constraints/prm_top_func.sdc
+TOP_PD_LANE_LEF ?= build/lane/prm_lane.lef
+TOP_PD_LANE_LIB ?= build/lane/prm_lane_SS.lib
+OPENROAD ?= openroad
+
+.PHONY: top-floorplan top-pdn top-scan top-place top-image top-check top-check-fails
+
+top-floorplan: $(TOP_PD)/floorplan.odb
+top-pdn: $(TOP_PD)/pdn.odb
+top-scan: $(TOP_PD)/scan.odb
+top-place: $(TOP_PD)/place.odb
+top-image: $(TOP_PD)/top_place.png
+top-check: $(TOP_PD)/floorplan_check.passed
+
+top_pd_env = KIT_TECH_LEF='$(KIT_TECH_LEF)' KIT_CELL_LEFS='$(KIT_CELL_LEFS)' \
+  KIT_LIBS_SS='$(KIT_LIBS_SS)' KIT_TRACKS='$(KIT_DIR)/openRoad/make_tracks.tcl' \
+  KIT_RC='$(KIT_DIR)/setRC.tcl' TOP_NETLIST='$(TOP_PD_NETLIST)' TOP_SDC='$(TOP_PD_SDC)' \
+  TOP_LANE_LEF='$(TOP_PD_LANE_LEF)' TOP_LANE_LIB='$(TOP_PD_LANE_LIB)' \
+  TOP_BUILD='$(TOP_PD)' TOP_THREADS='$(TOP_PD_THREADS)'
+
+top_pd_common = $(TOP_PD_FLOW)/settings.tcl $(TOP_PD_FLOW)/views.tcl $(TOP_PD_FLOW)/top.mk \
+  $(TOP_PD_LANE_LEF)
+
+# one stage of the layout, $(1) its name
+define top_pd_stage
+	$(if $(PNR),,$(error PNR names no place-and-route command))
+	$(top_pd_env) $(PNR) -exit -threads $(TOP_PD_THREADS) -log $(TOP_PD)/$(1).log $(TOP_PD_FLOW)/$(1).tcl
+endef
+
+# floorplan
+$(TOP_PD)/floorplan.inputs: $(TOP_PD_NETLIST) FORCE
+	$(call stamp,$(top_pd_common) $(TOP_PD_FLOW)/floorplan.tcl $(TOP_PD_NETLIST),$(top_pd_env) $(PNR))
+
+$(TOP_PD)/floorplan.odb: $(TOP_PD)/floorplan.inputs
+	$(call top_pd_stage,floorplan)
+
+# power grid and bump feed points
+$(TOP_PD)/pdn.inputs: $(TOP_PD)/floorplan.odb FORCE
+	$(call stamp,$(top_pd_common) $(TOP_PD_FLOW)/pdn.tcl $<,$(top_pd_env) $(PNR))
+
+$(TOP_PD)/pdn.odb $(TOP_PD)/power_sources.toml &: $(TOP_PD)/pdn.inputs
+	$(call top_pd_stage,pdn)
+
+# scan flops
+$(TOP_PD)/scan.inputs: $(TOP_PD)/pdn.odb FORCE
+	$(call stamp,$(top_pd_common) $(TOP_PD_FLOW)/scan.tcl $<,$(top_pd_env) $(PNR))
+
+$(TOP_PD)/scan.odb: $(TOP_PD)/scan.inputs
+	$(call top_pd_stage,scan)
+
+# placement, scan chains and repair
+$(TOP_PD)/place.inputs: $(TOP_PD)/scan.odb $(TOP_PD_SDC) $(TOP_PD_LANE_LIB) FORCE
+	$(call stamp,$(top_pd_common) $(TOP_PD_FLOW)/place.tcl $(TOP_PD_FLOW)/stitch.tcl $< $(TOP_PD_SDC) \
+	    $(TOP_PD_LANE_LIB),$(top_pd_env) $(PNR))
+
+$(TOP_PD)/place.odb $(TOP_PD)/place.def $(TOP_PD)/place.v $(TOP_PD)/scan_chains.txt &: $(TOP_PD)/place.inputs
+	$(call top_pd_stage,place)
+
+# picture of the placed top
+$(TOP_PD)/top_place.inputs: $(TOP_PD)/place.def FORCE
+	$(call stamp,$(TOP_PD_FLOW)/image.tcl $< $(TOP_PD_LANE_LEF),$(OPENROAD))
+
+$(TOP_PD)/top_place.png: $(TOP_PD)/top_place.inputs
+	$(top_pd_env) TOP_IMAGE_DEF='$(TOP_PD)/place.def' TOP_IMAGE='$@' QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash -threads $(TOP_PD_THREADS) $(TOP_PD_FLOW)/image.tcl
+
+# floorplan and scan targets on the placed top
+top_pd_check = $(top_pd_env) $(OPENROAD) -exit -no_splash -threads $(TOP_PD_THREADS) \
+  scripts/check_top_floorplan.tcl
+
+$(TOP_PD)/floorplan_check.inputs: $(TOP_PD)/place.def FORCE
+	$(call stamp,scripts/check_top_floorplan.tcl $(top_pd_common) $(TOP_PD_SDC) $(TOP_PD)/place.def,$(OPENROAD))
+
+$(TOP_PD)/floorplan_check.passed: $(TOP_PD)/floorplan_check.inputs
+	rm -f $@
+	TOP_CHECK_DEF='$(TOP_PD)/place.def' $(top_pd_check) 2>&1 | tee $(TOP_PD)/floorplan_check.txt
+	touch $@
+
+# The check must reject a copy of the placed top with two lanes swapped, and
+# one whose placement blockages are soft.
+top-check-fails: $(TOP_PD)/place.def
+	mkdir -p $(TOP_PD)/broken
+	sed -e 's/- u_lane_1 /- u_lane_swap /; s/- u_lane_2 /- u_lane_1 /; s/- u_lane_swap /- u_lane_2 /' \
+	    $< > $(TOP_PD)/broken/lanes_swapped.def
+	sed -e 's/- PLACEMENT RECT/- PLACEMENT + SOFT RECT/' $< > $(TOP_PD)/broken/soft_keep_outs.def
+	for def in lanes_swapped soft_keep_outs; do \
+	    if TOP_CHECK_DEF=$(TOP_PD)/broken/$$def.def $(top_pd_check) > $(TOP_PD)/broken/$$def.txt 2>&1; then \
+	        echo "the check passed the broken copy $$def.def"; exit 1; \
+	    fi; \
+	    echo "$$def.def:"; grep FAIL $(TOP_PD)/broken/$$def.txt; \
+	done
