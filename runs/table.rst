@@ -52,3 +52,25 @@ Records of the runs marked with a name are in this folder.
      - n/a
      - core 99.6 x 275.4, 48.9% utilization
      -
+   * - top-place-1
+     - top
+     - 816d871
+     - detailed placement
+     - -600.8 (six lane scan_en pins)
+     - -2,829.4
+     - not timed
+     - n/a
+     - n/a
+     - die 661.2 x 300.8, strip 24.0% utilization
+     - top_place_scan_en.rst
+   * - top-place-2
+     - top
+     - 6fb1d95
+     - detailed placement
+     - +121.6
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - die 661.2 x 300.8
+     - top_place_scan_en.rst
