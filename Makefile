@@ -119,7 +119,7 @@ include flow/checks.mk
 # early sign-off of each level's constraints.
 SIGNOFF = signoff
 CI_OUT = build/ci
-CI_CHECKS = lock,design,bench
+CI_CHECKS = lock,design,bench,coverage,mutants
 
 ci: ci-model ci-function ci-lane ci-early
 
