@@ -27,6 +27,22 @@ if {[string trim $setup_log] ne ""} {
   error "constraints leave endpoints untimed"
 }
 
+# port buffers
+# buffer_ports passes over scan_en, which reaches the clock gates, so a bare
+# input gets its buffer by hand. Setup repair would take the buffer off a
+# late input again unless the port nets are held.
+buffer_ports
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq $lane_clock_port} continue
+  set loads [$net getITerms]
+  set buffered [expr {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+  if {[$bterm getIoType] eq "INPUT" && !$buffered} {
+    insert_buffer -net [$net getName] -buffer_cell $lane_port_buffer
+  }
+  $net setDoNotTouch 1
+}
+
 # repair
 estimate_parasitics -placement
 repair_design
@@ -47,4 +63,3 @@ report_cell_usage
 
 write_db $::env(LANE_BUILD)/place.odb
 write_def $::env(LANE_BUILD)/place.def
-write_abstract_lef $::env(LANE_BUILD)/prm_lane.lef

@@ -59,3 +59,28 @@ set lane_clock_layers M4-M6
 # placement
 set lane_place_density 0.32
 set lane_setup_margin 0
+set lane_port_buffer BUFx4_ASAP7_75t_R
+
+# clock tree
+# The kit's estimate for clock wires (51 ohm/um) is far above the M4 to M6
+# that carry the tree, so the M5 values (19 ohm/um) are used instead.
+set lane_clock_rc_layer M5
+set lane_clock_root_cell BUFx24_ASAP7_75t_L
+set lane_clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set lane_clock_slew_limit 60
+set lane_clock_cluster_size 24
+set lane_clock_cluster_diameter 20
+set lane_sram_clock_buffer BUFx8_ASAP7_75t_L
+set lane_sram_clock_buffer_offset 1.5
+set lane_sram_clock_buffer_delay 50
+set lane_sram_clock_wire_delay 0.5
+
+# repair after the tree
+# Hold has read up to 6 ps worse on extracted wires than on global routes,
+# and flat timing of the top reads hold inside a block a few ps worse again.
+set lane_hold_margin 10
+set lane_eco_hold_margin 6
+
+# fill
+set lane_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $::env(LANE_BUILD)/route.odb
+set_thread_count $::env(LANE_THREADS)
+define_corners SS FF
+foreach lib $::env(LANE_SLOW_LIBS) {
+  read_liberty -corner SS $lib
+}
+foreach lib $::env(LANE_FAST_LIBS) {
+  read_liberty -corner FF $lib
+}
+source $::env(LANE_RC)
+set_wire_rc -clock -layer $lane_clock_rc_layer
+set_dont_use $::env(LANE_DONT_USE)
+set_routing_layers -signal $lane_signal_layers -clock $lane_clock_layers
+set ::clock_tree_built 1
+read_sdc $::env(LANE_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# extracted timing of the routed lane
+read_spef $::env(LANE_BUILD)/route.spef
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: setup slack %.2f ps, hold slack %.2f ps before" $setup_slack $hold_slack]
+
+# repair and incremental route
+if {$setup_slack < $lane_setup_margin || $hold_slack < $lane_eco_hold_margin} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $lane_setup_margin
+  repair_timing -hold -hold_margin $lane_eco_hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  set drc_report $::env(LANE_BUILD)/eco_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set drc_count 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    set drc_count [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+  }
+  set antenna_count [check_antennas -report_file $::env(LANE_BUILD)/eco_antenna.rpt]
+  puts "eco: $drc_count violations, $antenna_count antenna violations"
+  if {$drc_count > 0 || $antenna_count > 0} {
+    error "eco: the detailed route is not clean"
+  }
+} else {
+  puts "eco: nothing to repair"
+}
+
+write_db $::env(LANE_BUILD)/eco.odb
