@@ -1,5 +1,5 @@
 CHECKS = build/checks
-CHECK_LANE_DB ?= build/lane/place.odb
+CHECK_LANE_DB ?= build/lane/final.odb
 CHECK_TOP_DB ?= build/top/place.odb
 CHECK_LANE_CHAINS = 8
 # 48 chains pass through the six lanes and 4 belong to the top
@@ -103,3 +103,13 @@ check-reset-x-fails:
 	    > $(CHECK_RESET_FAILS)/rtl.f
 	! $(call simulate,$(CHECK_RESET_FAILS)/rtl.f,four_state_reset_top) > $(CHECK_RESET_FAILS)/rtl.log 2>&1
 	grep 'reset: s_axis_tready is x' $(CHECK_RESET_FAILS)/rtl.log
+
+# utilization of the routed lane
+.PHONY: check-util-lane check-util-fails
+
+check-util-lane: build/lane/final.odb scripts/utilization.tcl
+	UTIL_DB=$< UTIL_TARGET=52 UTIL_WINDOW=1 $(PNR) -exit scripts/utilization.tcl
+
+# The check must refuse the same lane held to a target it misses.
+check-util-fails: build/lane/final.odb scripts/utilization.tcl
+	! UTIL_DB=$< UTIL_TARGET=60 UTIL_WINDOW=1 $(PNR) -exit scripts/utilization.tcl

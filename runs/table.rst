@@ -74,3 +74,25 @@ Records of the runs marked with a name are in this folder.
      - n/a
      - die 661.2 x 300.8
      - top_place_scan_en.rst
+   * - lane-route-1
+     - lane
+     - 173e813
+     - routed, filled, GDS and views
+     - +30.7
+     - 0
+     - +8.1
+     - 0 after repair
+     - 0
+     - core 99.576 x 275.4, 49.68% utilization
+     - lane_outline.rst
+   * - lane-route-2
+     - lane
+     - (this commit)
+     - routed, filled, GDS and views
+     - +28.6
+     - 0
+     - +7.8
+     - 0 after repair
+     - 0
+     - core 95.148 x 275.4, 51.74% utilization
+     - lane_outline.rst

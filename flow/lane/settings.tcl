@@ -3,7 +3,9 @@ set lane_rows 1020
 # One row of margin above and below the core keeps the outer rails, which
 # straddle the row edge, inside the die.
 set lane_core_margin 0.27
-set lane_core_width {}
+# The first routed lane came out at 49.7% in a core 99.576 um wide, so the
+# width is fixed at 95.148 um (1762 sites) for 52% at the same cell area.
+set lane_core_width 95.148
 if {[info exists ::env(LANE_CORE_WIDTH)] && $::env(LANE_CORE_WIDTH) ne ""} {
   set lane_core_width $::env(LANE_CORE_WIDTH)
 }
