@@ -14,6 +14,13 @@ module prm_tb;
   localparam int EXPECT_DEPTH = 256;
   localparam int ERROR_LIMIT = 10;
   localparam int FIGURE_GOAL = 3780;
+  localparam int CLOSE_BOUND = 1380;
+  localparam int RATE_BOUND = 1260;
+  localparam int BUFFER_BEATS = 128;
+  localparam int SWEEP_LENGTH = 5;
+  localparam int SWEEP_AHEAD = 4;
+  localparam int SATURATE_EXTRA = 100;
+  localparam int SATURATE_CARRIER = 3;
   localparam int DRAIN_CYCLES = 20000;
   localparam int SET_RESET = 2;
   localparam realtime APB_PERIOD = 10.0;
@@ -181,6 +188,7 @@ module prm_tb;
   // framing model of each carrier
   logic carrier_open [6];
   int open_sym [6];
+  int open_slot [6];
   int open_beats [6];
   logic open_known [6];
   logic [95:0] open_cfg [6];
@@ -192,6 +200,14 @@ module prm_tb;
 
   // grid stream checks
   expect_t expect_ring [6][EXPECT_DEPTH];
+  realtime close_time [6][EXPECT_DEPTH];
+  int data_seen [6];
+  int timed_checked = 0;
+  int close_latency_max = 0;
+  logic sweep_on = 1'b0;
+  int sweep_starts [6];
+  realtime sweep_first [6];
+  realtime sweep_last [6];
   int expect_head [6];
   int expect_tail [6];
   int position [6];
@@ -361,15 +377,20 @@ module prm_tb;
     return b;
   endfunction
 
-  function automatic void queue_symbol(int s, int from_beat = 0, logic with_last = 1'b1);
+  // timed holds the grid to CLOSE_BOUND from the beat that closes the symbol
+  function automatic void queue_symbol(int s, int from_beat = 0, logic with_last = 1'b1, int count = -1,
+                                       logic timed = 1'b0);
     beat_t b;
-    for (int j = from_beat; j < sym_beats[s]; j++) begin
+    int beats;
+    beats = (count < 0) ? sym_beats[s] : count;
+    for (int j = from_beat; j < beats; j++) begin
       b.beat = sym_first_beat[s] + j;
       b.sym = s;
       b.rank = sym_rank[s];
       b.dest = 3'(sym_carrier[s]);
       b.user = (j == 0) ? {1'b1, sym_tags[s]} : {1'b0, 9'(next_random(main_random))};
-      b.last = with_last && j == sym_beats[s] - 1;
+      b.last = with_last && j == beats - 1;
+      b.timed = timed;
       push_beat(sym_carrier[s], b);
     end
   endfunction
@@ -388,7 +409,23 @@ module prm_tb;
       b.dest = 3'(6 + draw(2));
       b.user = 10'(draw(1024));
       b.last = draw(4) == 0;
+      b.timed = 1'b0;
       push_beat(6, b);
+    end
+  endfunction
+
+  // beats without first for a carrier that is idle, so each one counts DROP
+  function automatic void queue_idle_beats(int c, int count);
+    beat_t b;
+    for (int i = 0; i < count; i++) begin
+      b.beat = -1;
+      b.sym = -1;
+      b.rank = 0;
+      b.dest = 3'(c);
+      b.user = {1'b0, 9'(draw(512))};
+      b.last = draw(4) == 0;
+      b.timed = 1'b0;
+      push_beat(c, b);
     end
   endfunction
 
@@ -495,7 +532,16 @@ module prm_tb;
   // framing model
   function automatic void close_symbol(int c);
     int need;
+    int slot;
+    expect_t e;
     carrier_open[c] = 1'b0;
+    slot = open_slot[c] % EXPECT_DEPTH;
+    if (open_slot[c] >= expect_head[c] && open_slot[c] < expect_tail[c]) begin
+      e = expect_ring[c][slot];
+      e.beats = open_beats[c];
+      expect_ring[c][slot] = e;
+      close_time[c][slot] = $realtime;
+    end
     if (!open_known[c]) begin
       counts_known[c] = 1'b0;
       return;
@@ -525,12 +571,15 @@ module prm_tb;
       open_known[c] = core_valid[c];
       open_cfg[c] = core_cfg[c];
       e.sym = b.sym;
+      e.beats = -1;
+      e.timed = b.timed;
       e.check_data = core_valid[c] && core_cfg[c] == sym_cfg[b.sym];
       if (!e.check_data) begin
         loose_symbols++;
         if (loose_symbols > loose_allowed)
           fail($sformatf("carrier %0d: symbol %0d started while its configuration was not committed", c, b.sym));
       end
+      open_slot[c] = expect_tail[c];
       expect_ring[c][expect_tail[c] % EXPECT_DEPTH] = e;
       expect_tail[c]++;
     end else if (!carrier_open[c]) begin
@@ -542,10 +591,39 @@ module prm_tb;
   endfunction
 
   // grid stream checks
+  // A symbol closed before its last data beat keeps the expected grid of the
+  // whole symbol on every RE whose layer symbols arrived, and zero on the rest.
+  function automatic logic [63:0] expected_beat(int n, expect_t e, int k);
+    int s;
+    int arrived;
+    s = e.sym;
+    if (k == 0) data_seen[n] = 0;
+    if (e.beats < 0 || e.beats >= sym_beats[s]) return exp_mem[s * NUM_RE + k];
+    if (re_class(sym_cfg[s][31:0], sym_tags[s], k) != CLASS_DATA) return exp_mem[s * NUM_RE + k];
+    arrived = sym_cfg[s][24] ? 2 * e.beats : 4 * e.beats;
+    data_seen[n]++;
+    return (data_seen[n] <= arrived) ? exp_mem[s * NUM_RE + k] : 64'h0;
+  endfunction
+
+  function automatic void check_close_latency(int n, expect_t e);
+    int latency;
+    if (e.beats < 0) begin
+      fail($sformatf("stream %0d symbol %0d: grid started before the symbol was closed", n, e.sym));
+      return;
+    end
+    latency = cycles_between(close_time[n][expect_head[n] % EXPECT_DEPTH], $realtime);
+    timed_checked++;
+    if (latency > close_latency_max) close_latency_max = latency;
+    if (latency > CLOSE_BOUND)
+      fail($sformatf("stream %0d symbol %0d of %0d beats: grid started %0d cycles after its close, bound %0d",
+                     n, e.sym, e.beats, latency, CLOSE_BOUND));
+  endfunction
+
   function automatic void take_beat(int n, logic [63:0] data, logic [9:0] user, logic last);
     expect_t e;
     int k;
     int s;
+    logic [63:0] expected;
     last_progress = $realtime;
     last_output_time = $realtime;
     output_beats[n]++;
@@ -556,15 +634,22 @@ module prm_tb;
     e = expect_ring[n][expect_head[n] % EXPECT_DEPTH];
     s = e.sym;
     k = position[n];
+    if (k == 0 && e.timed) check_close_latency(n, e);
+    if (k == 0 && sweep_on) begin
+      if (sweep_starts[n] == 0) sweep_first[n] = $realtime;
+      sweep_last[n] = $realtime;
+      sweep_starts[n]++;
+    end
+    expected = e.check_data ? expected_beat(n, e, k) : 64'h0;
     if (user !== {k == 0, sym_tags[s]} || last !== (k == NUM_RE - 1)) begin
       if (!mismatch_reported[n])
         fail($sformatf("stream %0d symbol %0d k=%0d: tuser %h tlast %b, expected %h %b",
                        n, s, k, user, last, {k == 0, sym_tags[s]}, k == NUM_RE - 1));
       mismatch_reported[n] = 1'b1;
-    end else if (e.check_data && data !== exp_mem[s * NUM_RE + k]) begin
+    end else if (e.check_data && data !== expected) begin
       if (!mismatch_reported[n])
-        fail($sformatf("stream %0d symbol %0d (rank %0d) k=%0d: tdata %h, expected %h",
-                       n, s, sym_rank[s], k, data, exp_mem[s * NUM_RE + k]));
+        fail($sformatf("stream %0d symbol %0d (rank %0d, %0d beats) k=%0d: tdata %h, expected %h",
+                       n, s, sym_rank[s], e.beats, k, data, expected));
       mismatch_reported[n] = 1'b1;
     end
     captured[n][k] = data;
@@ -1309,6 +1394,18 @@ module prm_tb;
     write_ok(carrier_addr(4, REG_CFG), 32'hFFFF_FFFF);
     read_expect(carrier_addr(4, REG_CFG), CFG_MASK, "CFG with every bit written");
 
+    // a write changes its own register only
+    for (int c = 0; c < 6; c++) begin
+      value = {next_random(main_random), next_random(main_random), next_random(main_random) & CFG_MASK};
+      write_carrier(c, value);
+      for (int r = REG_CFG; r <= REG_GAIN; r++) begin
+        data = next_random(main_random);
+        write_ok(carrier_addr(c, r), data);
+        value[32 * r +: 32] = (r == REG_CFG) ? data & CFG_MASK : data;
+        read_carrier(c, value, $sformatf("carrier %0d after a write to register %0d", c, r));
+      end
+    end
+
     // set 0 through a commit, then a refused one during a core reset
     configure(0);
     core_phase();
@@ -1377,16 +1474,125 @@ module prm_tb;
     check_counts();
   endtask
 
+  // the i-th symbol of a carrier with at least SWEEP_LENGTH beats, in turn
+  function automatic int sweep_symbol(int c, int i);
+    int found;
+    int count;
+    count = 0;
+    for (int s = 0; s < case_symbols; s++)
+      if (sym_carrier[s] == c && sym_beats[s] >= SWEEP_LENGTH) count++;
+    if (count == 0) return -1;
+    found = 0;
+    for (int s = 0; s < case_symbols; s++)
+      if (sym_carrier[s] == c && sym_beats[s] >= SWEEP_LENGTH) begin
+        if (found == i % count) return s;
+        found++;
+      end
+    return -1;
+  endfunction
+
+  // SWEEP_LENGTH is odd, so the ends of BUFFER_BEATS symbols in a row fall on
+  // every position of a lane's layer buffer. SWEEP_AHEAD symbols per carrier keep
+  // its lane busy.
+  task automatic sweep_symbol_ends(logic with_last, int bad_beats, int idle_carrier, int idle_beats);
+    int sent [6];
+    int total;
+    int burst;
+    int ready;
+    real cycles;
+    string kind;
+    kind = "first beats";
+    if (with_last) kind = "TLAST";
+    total = with_last ? BUFFER_BEATS : BUFFER_BEATS + 1;
+    for (int c = 0; c < 6; c++) begin
+      sent[c] = 0;
+      sweep_starts[c] = 0;
+      if (sweep_symbol(c, 0) < 0) begin
+        fail($sformatf("carrier %0d has no symbol of %0d beats", c, SWEEP_LENGTH));
+        sent[c] = total;
+      end
+    end
+    sweep_on = 1'b1;
+    forever begin
+      ready = 0;
+      for (int c = 0; c < 6; c++) begin
+        if (sent[c] == total) begin
+          ready++;
+          continue;
+        end
+        if (queued(c) == 0 && expect_tail[c] - expect_head[c] < SWEEP_AHEAD) begin
+          queue_symbol(sweep_symbol(c, sent[c]), 0, with_last || sent[c] == total - 1, SWEEP_LENGTH);
+          sent[c]++;
+        end
+      end
+
+      // bursts of bad and idle beats while the input is free
+      if (bad_beats > 0 && queued(6) == 0 && input_queues_empty()) begin
+        burst = (bad_beats < 64) ? bad_beats : 64;
+        queue_bad_beats(burst);
+        bad_beats -= burst;
+      end
+      if (with_last && idle_beats > 0 && queued(idle_carrier) == 0 && !carrier_open[idle_carrier]
+          && (sent[idle_carrier] == total || expect_tail[idle_carrier] - expect_head[idle_carrier] >= SWEEP_AHEAD)) begin
+        burst = (idle_beats < 256) ? idle_beats : 256;
+        queue_idle_beats(idle_carrier, burst);
+        idle_beats -= burst;
+      end
+      if (ready == 6 && bad_beats == 0 && (idle_beats == 0 || !with_last)) break;
+      @(posedge core_clk);
+    end
+    wait_drain();
+    sweep_on = 1'b0;
+
+    // mapping rate with the lane kept busy
+    for (int n = 0; n < 6; n++) begin
+      if (sweep_starts[n] < 2) begin
+        fail($sformatf("stream %0d sent %0d symbols of the sweep", n, sweep_starts[n]));
+        continue;
+      end
+      cycles = (sweep_last[n] - sweep_first[n]) / period_ns / real'(sweep_starts[n] - 1);
+      $display("stream %0d: %0d symbols closed by %s, %0.1f cycles each", n, sweep_starts[n], kind, cycles);
+      if (cycles > real'(RATE_BOUND))
+        fail($sformatf("stream %0d took %0.1f cycles per symbol with its lane busy, over %0d", n, cycles, RATE_BOUND));
+    end
+  endtask
+
+  // every stream must start a grid within CLOSE_BOUND cycles of the last beat sent
+  task automatic grids_within_bound();
+    int started [6];
+    for (int n = 0; n < 6; n++) started[n] = output_beats[n];
+    while (!input_idle()) @(posedge core_clk);
+    repeat (CLOSE_BOUND) @(posedge core_clk);
+    for (int n = 0; n < 6; n++)
+      if (output_beats[n] == started[n]) fail($sformatf("stream %0d started no grid within %0d cycles of the close", n, CLOSE_BOUND));
+    wait_drain();
+  endtask
+
   task automatic run_first_flag();
-    int rank [6];
     int last_of [6];
     int shorts_closed;
     int cut;
     int after [6];
     logic was_cut [6];
+    logic [31:0] data;
+    logic slverr;
+    int counted;
     load_case("short_long");
     start_up();
     configure(0);
+
+    // one-beat symbols with first and TLAST, then symbols closed by such a beat,
+    // each on an idle lane and followed by nothing until its grid is out
+    ready_mode = READY_ALWAYS;
+    for (int c = 0; c < 6; c++) queue_symbol(sweep_symbol(c, 0), 0, 1'b1, 1, 1'b1);
+    grids_within_bound();
+    for (int c = 0; c < 6; c++) begin
+      queue_symbol(sweep_symbol(c, 1), 0, 1'b0, SWEEP_LENGTH, 1'b1);
+      queue_symbol(sweep_symbol(c, 2), 0, 1'b1, 1);
+    end
+    grids_within_bound();
+    if (timed_checked != 12) fail($sformatf("%0d grids timed from their close, 12 expected", timed_checked));
+    $display("grids on idle lanes started at most %0d cycles after the close, bound %0d", close_latency_max, CLOSE_BOUND);
     ready_mode = READY_HALF;
 
     // a symbol's tail with no first beat on every idle carrier
@@ -1437,7 +1643,33 @@ module prm_tb;
     wait_drain();
     for (int n = 0; n < 6; n++)
       if (was_cut[n] && output_beats[n] == after[n]) fail($sformatf("stream %0d sent nothing after its symbol was cut", n));
+
+    // symbol ends over the whole layer buffer, with BAD_DEST and one DROP count
+    // driven past saturation
+    ready_mode = READY_ALWAYS;
+    sweep_symbol_ends(1'b0, 16'hFFFF + SATURATE_EXTRA, 0, 0);
+    sweep_symbol_ends(1'b1, 0, SATURATE_CARRIER, 16'hFFFF + SATURATE_EXTRA);
+    if (expect_bad_dest != 16'hFFFF || expect_drop[SATURATE_CARRIER] != 16'hFFFF)
+      fail($sformatf("BAD_DEST at %h and carrier %0d DROP at %h in the model, short of saturation",
+                     expect_bad_dest, SATURATE_CARRIER, expect_drop[SATURATE_CARRIER]));
     check_counts();
+
+    // APB reset alone keeps the counts, and the first read after it gives the reset value
+    counted = -1;
+    for (int c = 5; c >= 0; c--)
+      if (expect_drop[c] > 0) counted = c;
+    if (counted < 0) fail("no DROP count to keep over an APB reset");
+    else begin
+      apb_phase();
+      assert_apb_reset();
+      #(APB_RESET_MIN);
+      release_apb_reset();
+      apb_access(1'b0, carrier_addr(counted, REG_DROP), 32'h0, data, slverr, 1'b1);
+      if (slverr !== 1'b0 || data !== 32'h0)
+        fail($sformatf("carrier %0d DROP read %h (pslverr %b) in the first access after APB reset, expected 0",
+                       counted, data, slverr));
+      check_counts();
+    end
   endtask
 
   // resets run pieces
@@ -1642,6 +1874,11 @@ module prm_tb;
       core_valid[c] = 1'b1;
       carrier_open[c] = 1'b0;
       open_sym[c] = 0;
+      open_slot[c] = 0;
+      data_seen[c] = 0;
+      sweep_starts[c] = 0;
+      sweep_first[c] = 0.0;
+      sweep_last[c] = 0.0;
       open_beats[c] = 0;
       open_known[c] = 1'b0;
       open_cfg[c] = '0;

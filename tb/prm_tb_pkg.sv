@@ -10,12 +10,16 @@ package prm_tb_pkg;
     logic [2:0] dest;
     logic [9:0] user;
     logic last;
+    logic timed;
   } beat_t;
 
   // one symbol expected on a grid stream
+  // beats is the count that the symbol closed with, -1 while it is open
   typedef struct packed {
     int sym;
+    int beats;
     logic check_data;
+    logic timed;
   } expect_t;
 
   // register map
