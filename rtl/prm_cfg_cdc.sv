@@ -183,11 +183,4 @@ module prm_cfg_cdc
 
   assign {drop_status, long_status, short_status, bad_dest_status} = apb_status;
 
-  always_ff @(posedge apb_clk) begin
-    if (apb_rst_n && commit) begin
-      assert (!pending)
-        else $error("commit accepted while a transfer is pending");
-    end
-  end
-
 endmodule

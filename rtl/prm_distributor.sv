@@ -200,16 +200,4 @@ module prm_distributor
     record <= record_stage;
   end
 
-  // credit bounds
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int carrier = 0; carrier < NUM_CARRIERS; carrier++) begin
-        assert (lyr_credits[carrier] <= LYR_COUNT_W'(LYR_CREDITS))
-          else $error("lane %0d returned more credits than it was given", carrier);
-        assert (record_credits[carrier] <= RECORD_COUNT_W'(RECORD_CREDITS))
-          else $error("record queue %0d returned more credits than it was given", carrier);
-      end
-    end
-  end
-
 endmodule

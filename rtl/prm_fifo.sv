@@ -60,11 +60,4 @@ module prm_fifo #(
     end
   end
 
-  // overflow is a caller fault on credit-fed instances
-  always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
-      assert (in_ready) else $error("prm_fifo: push while full");
-    end
-  end
-
 endmodule

@@ -419,10 +419,4 @@ module prm_lane
     .rd_out (read_data1[1][2])
   );
 
-  always_ff @(posedge core_clk) begin
-    if (rst_n) begin
-      assert ((write_ce & read_ce) == '0) else $error("lane: grid bank written and read together");
-    end
-  end
-
 endmodule

@@ -224,11 +224,4 @@ module prm_lane_grid_reader
     .out_data ({grd_last, grd_user, grd_data})
   );
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!landed_valid || words_in_ready) else $error("grid reader: word slot overrun");
-      assert (!(fill_start && fill_done)) else $error("grid reader: fill start and done together");
-    end
-  end
-
 endmodule

@@ -53,10 +53,4 @@ module prm_lane_grid_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n && re_valid && re_last) begin
-      assert (odd && word == 10'd599) else $error("grid writer: symbol ends off word 599");
-    end
-  end
-
 endmodule

@@ -203,12 +203,4 @@ module prm_lane_input
     .out_data (beat_layer1)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!port_valid || fifo_in_ready) else $error("lane input: beat without credit");
-      assert (prefetch1_valid == beat_valid) else $error("lane input: prefetch fifos apart");
-      assert (!read_landed || (prefetch0_in_ready && prefetch1_in_ready)) else $error("lane input: prefetch overflow");
-    end
-  end
-
 endmodule

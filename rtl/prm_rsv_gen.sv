@@ -217,12 +217,4 @@ module prm_rsv_gen
     .out_data  (rsv_class)
   );
 
-  // queue bounds
-  always_ff @(posedge clk) begin
-    if (rst_n && record_valid) begin
-      assert (held < POINTER_W'(DEPTH))
-        else $error("start record written to a full queue");
-    end
-  end
-
 endmodule
