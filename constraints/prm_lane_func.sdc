@@ -32,3 +32,10 @@ set_input_delay {*}$core_ref -max 480 $lane_inputs
 set_input_delay {*}$core_ref -min 0 $lane_inputs
 set_output_delay {*}$core_ref -max 480 [all_outputs]
 set_output_delay {*}$core_ref -min 0 [all_outputs]
+
+# scan inputs
+# Each scan_in comes straight from a top pin on the lane's north edge, where
+# the top has no room for a hold buffer, and the top's clock arrives with
+# 5% of about 580 ps of latency either way. The lane therefore holds its
+# scan inputs for 100 ps more than the other ports.
+set_input_delay {*}$core_ref -min -100 [get_ports scan_in*]

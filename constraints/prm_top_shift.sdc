@@ -71,9 +71,17 @@ set_output_delay {*}$apb_ref -max 4500 $apb_outputs
 set_output_delay {*}$apb_ref -min 0 $apb_outputs
 
 # scan chains
-# The functional budgets stay, which also keeps the chain on apb_clk inside
-# the crossing bound wherever it enters and leaves.
-set_input_delay {*}$core_ref -max 425 [get_ports scan_in*]
-set_input_delay {*}$core_ref -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_ref -max 380 [get_ports scan_out*]
-set_output_delay {*}$core_ref -min 0 [get_ports scan_out*]
+# Chain 51 runs on apb_clk and the other 51 on core_clk, each port timed
+# against its own chain's clock with the functional budgets.
+set apb_scan_in [get_ports {scan_in[51]}]
+set apb_scan_out [get_ports {scan_out[51]}]
+set core_scan_in [delete_from_list [get_ports scan_in*] $apb_scan_in]
+set core_scan_out [delete_from_list [get_ports scan_out*] $apb_scan_out]
+set_input_delay {*}$core_ref -max 425 $core_scan_in
+set_input_delay {*}$core_ref -min 0 $core_scan_in
+set_output_delay {*}$core_ref -max 380 $core_scan_out
+set_output_delay {*}$core_ref -min 0 $core_scan_out
+set_input_delay {*}$apb_ref -max 425 $apb_scan_in
+set_input_delay {*}$apb_ref -min 0 $apb_scan_in
+set_output_delay {*}$apb_ref -max 380 $apb_scan_out
+set_output_delay {*}$apb_ref -min 0 $apb_scan_out
