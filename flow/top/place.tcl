@@ -26,6 +26,33 @@ if {[regexp {There (is|are) [1-9]} $unconstrained]} {
   error "place: unconstrained or unclocked endpoints"
 }
 
+# port buffers
+# Every port that meets logic gets a buffer of its own at the edge, kept
+# dont_touch because setup repair would remove some. The clock inputs get
+# theirs with the tree. The scan ports of the lanes run straight into the
+# lanes with no row near them, so their nets are dont_touch: a cell on one
+# would stand in the strip and lead the net round a lane.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $top_clock_ports} continue
+  set cells [lmap iterm [$net getITerms] {[$iterm getInst] getMaster}]
+  if {1 in [lmap cell $cells {$cell isBlock}]} {
+    set_dont_touch [get_nets [$net getName]]
+    continue
+  }
+  if {![llength $cells]} continue
+  if {[lsearch -regexp -not [lmap cell $cells {$cell getName}] {^(BUF|INV)}] < 0} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+  set_dont_touch [insert_buffer -net [get_nets [$net getName]] -buffer_cell $top_port_buffer_cell \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $top_setup_margin

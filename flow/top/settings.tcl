@@ -13,7 +13,9 @@ set top_channel_width 10.0
 set top_channel_limit 12.0
 set top_side_margin 5.4
 set top_core_inset 1.08
-set top_strip_rows 81
+# At 81 rows the ends of the strip's VSS straps on M5 stop 0.15 um short of
+# the lanes' M5 pins, and the router leaves end-of-line violations there.
+set top_strip_rows 82
 set top_aspect_limit 2.2
 set top_strip_to_lane_rows 2
 set top_north_margin 1.08
@@ -73,7 +75,34 @@ set top_clock_layers M4-M7
 
 # placement
 set top_place_density 0.7
+set top_clock_ports {core_clk apb_clk}
+set top_port_buffer_cell BUFx4f_ASAP7_75t_R
 set top_setup_margin 0
 # units of lane %d, and those that must stay under it
 set top_lane_units {u_rsv_gen_%d u_merge_%d}
 set top_lane_bound_units {u_merge_%d}
+
+# clock tree
+# The trunk takes core_clk from its port to the middle of the strip with one
+# repeater every trunk step, and the tree is built from its end.
+set top_clock_port core_clk
+set top_clock_rc_layer M5
+set top_clock_trunk_cell BUFx16f_ASAP7_75t_R
+set top_clock_trunk_step 115
+set top_clock_max_sink_slew 60
+set top_hold_margin 10
+# Sign-off extracts up to 7% more slew on long scan enable nets than the
+# router's estimate, so repairs keep 15% of each limit in hand.
+set top_slew_margin 15
+set top_cap_margin 10
+
+# scan enable into the lanes
+set top_lane_enable_cell BUFx16f_ASAP7_75t_R
+set top_lane_enable_rule {M2:M7 *2}
+
+# eco
+set top_eco_hold_margin 5
+
+# fill
+set top_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -5,9 +5,15 @@ TOP_PD_NETLIST ?= build/synth_top/prm_top.v
 TOP_PD_SDC ?= constraints/prm_top_func.sdc
 TOP_PD_LANE_LEF ?= build/lane/prm_lane.lef
 TOP_PD_LANE_LIB ?= build/lane/prm_lane_SS.lib
+TOP_PD_LANE_LIB_FF ?= build/lane/prm_lane_FF.lib
+TOP_PD_LANE_GDS ?= build/lane/final.gds
+TOP_PD_SHIFT_SDC ?= constraints/prm_top_shift.sdc
+TOP_PD_LYT ?= $(KIT_DIR)/KLayout/asap7.lyt
+TOP_PD_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 
 .PHONY: top-floorplan top-pdn top-scan top-place top-image top-check top-check-fails
+.PHONY: top-cts top-route top-eco top-final top-gds top-final-image
 
 top-floorplan: $(TOP_PD)/floorplan.odb
 top-pdn: $(TOP_PD)/pdn.odb
@@ -15,12 +21,20 @@ top-scan: $(TOP_PD)/scan.odb
 top-place: $(TOP_PD)/place.odb
 top-image: $(TOP_PD)/top_place.png
 top-check: $(TOP_PD)/floorplan_check.passed
+top-cts: $(TOP_PD)/cts.odb
+top-route: $(TOP_PD)/route.odb
+top-eco: $(TOP_PD)/eco.odb
+top-final: $(TOP_PD)/final.def
+top-gds: $(TOP_PD)/final.gds
+top-final-image: $(TOP_PD)/top_final.png
 
 top_pd_env = KIT_TECH_LEF='$(KIT_TECH_LEF)' KIT_CELL_LEFS='$(KIT_CELL_LEFS)' \
   KIT_LIBS_SS='$(KIT_LIBS_SS)' KIT_TRACKS='$(KIT_DIR)/openRoad/make_tracks.tcl' \
   KIT_RC='$(KIT_DIR)/setRC.tcl' TOP_NETLIST='$(TOP_PD_NETLIST)' TOP_SDC='$(TOP_PD_SDC)' \
   TOP_LANE_LEF='$(TOP_PD_LANE_LEF)' TOP_LANE_LIB='$(TOP_PD_LANE_LIB)' \
-  TOP_BUILD='$(TOP_PD)' TOP_THREADS='$(TOP_PD_THREADS)'
+  TOP_BUILD='$(TOP_PD)' TOP_THREADS='$(TOP_PD_THREADS)' \
+  KIT_LIBS_FF='$(KIT_LIBS_FF)' KIT_RCX='$(KIT_DIR)/rcx_patterns.rules' TOP_DONT_USE='$(TOP_DONT_USE)' \
+  TOP_LANE_LIB_FF='$(TOP_PD_LANE_LIB_FF)' TOP_SHIFT_SDC='$(TOP_PD_SHIFT_SDC)'
 
 top_pd_common = $(TOP_PD_FLOW)/settings.tcl $(TOP_PD_FLOW)/views.tcl $(TOP_PD_FLOW)/top.mk \
   $(TOP_PD_LANE_LEF)
@@ -59,6 +73,60 @@ $(TOP_PD)/place.inputs: $(TOP_PD)/scan.odb $(TOP_PD_SDC) $(TOP_PD_LANE_LIB) FORC
 
 $(TOP_PD)/place.odb $(TOP_PD)/place.def $(TOP_PD)/place.v $(TOP_PD)/scan_chains.txt &: $(TOP_PD)/place.inputs
 	$(call top_pd_stage,place)
+
+# clock tree, repair in both modes at both corners
+# The lanes' views are order-only, so that the top never rebuilds a lane. Their
+# content still counts through the stamps.
+top_pd_lane_views = $(TOP_PD_LANE_LIB) $(TOP_PD_LANE_LIB_FF)
+top_pd_timing = $(TOP_PD_FLOW)/scenes.tcl $(TOP_PD_SDC) $(TOP_PD_SHIFT_SDC) $(top_pd_lane_views)
+
+$(TOP_PD)/cts.inputs: $(TOP_PD)/place.odb FORCE | $(top_pd_lane_views)
+	$(call stamp,$(top_pd_common) $(top_pd_timing) $(TOP_PD_FLOW)/cts.tcl $<,$(top_pd_env) $(PNR))
+
+$(TOP_PD)/cts.odb: $(TOP_PD)/cts.inputs
+	$(call top_pd_stage,cts)
+
+# global route, repair, detailed route
+$(TOP_PD)/route.inputs: $(TOP_PD)/cts.odb FORCE | $(top_pd_lane_views)
+	$(call stamp,$(top_pd_common) $(top_pd_timing) $(TOP_PD_FLOW)/route.tcl $<,$(top_pd_env) $(PNR))
+
+$(TOP_PD)/route.odb $(TOP_PD)/route.spef &: $(TOP_PD)/route.inputs
+	$(call top_pd_stage,route)
+
+# repair on extracted wires, incremental route
+$(TOP_PD)/eco.inputs: $(TOP_PD)/route.odb $(TOP_PD)/route.spef FORCE | $(top_pd_lane_views)
+	$(call stamp,$(top_pd_common) $(top_pd_timing) $(TOP_PD_FLOW)/eco.tcl $(TOP_PD)/route.odb \
+	    $(TOP_PD)/route.spef,$(top_pd_env) $(PNR))
+
+$(TOP_PD)/eco.odb: $(TOP_PD)/eco.inputs
+	$(call top_pd_stage,eco)
+
+# fill, supply check, final database, timing in both modes
+$(TOP_PD)/final.inputs: $(TOP_PD)/eco.odb FORCE | $(top_pd_lane_views)
+	$(call stamp,$(top_pd_common) $(top_pd_timing) $(TOP_PD_FLOW)/finish.tcl $<,$(top_pd_env) $(PNR))
+
+$(TOP_PD)/final.odb $(TOP_PD)/final.def $(TOP_PD)/final.spef &: $(TOP_PD)/final.inputs
+	$(call top_pd_stage,finish)
+
+# layout, with the lanes' own layouts merged in
+$(TOP_PD)/gds.inputs: $(TOP_PD)/final.def FORCE | $(TOP_PD_LANE_GDS)
+	$(call stamp,$(TOP_PD_FLOW)/gds.py $< $(TOP_PD_LANE_GDS) $(TOP_PD_LANE_LEF) $(TOP_PD_LYT) $(KIT_TECH_LEF) \
+	    $(KIT_CELL_LEFS) $(KIT_CELL_GDS),$(TOP_PD_PYTHON))
+
+$(TOP_PD)/final.gds: $(TOP_PD)/gds.inputs
+	$(TOP_PD_PYTHON) $(TOP_PD_FLOW)/gds.py --def $(TOP_PD)/final.def --lyt $(TOP_PD_LYT) \
+	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TOP_PD_LANE_LEF) --gds $(KIT_CELL_GDS) \
+	    --block $(TOP_PD_LANE_GDS) --out $@ 2>&1 | tee $(TOP_PD)/gds.log
+
+# picture of the routed top
+$(TOP_PD)/top_final.inputs: $(TOP_PD)/final.def FORCE
+	$(call stamp,$(TOP_PD_FLOW)/final_image.tcl $< $(TOP_PD_LANE_LEF),$(OPENROAD))
+
+$(TOP_PD)/top_final.png: $(TOP_PD)/top_final.inputs
+	$(top_pd_env) TOP_IMAGE_DEF='$(TOP_PD)/final.def' TOP_IMAGE='$@' QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash -threads $(TOP_PD_THREADS) $(TOP_PD_FLOW)/final_image.tcl \
+	    2>&1 | tee $(TOP_PD)/final_image.log
+	test -s $@
 
 # picture of the placed top
 $(TOP_PD)/top_place.inputs: $(TOP_PD)/place.def FORCE

@@ -1,0 +1,14 @@
+read_lef $::env(KIT_TECH_LEF)
+foreach lef [concat $::env(KIT_CELL_LEFS) $::env(TOP_LANE_LEF)] {
+  read_lef $lef
+}
+read_def $::env(TOP_IMAGE_DEF)
+
+gui::show {
+  gui::fit
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  save_image -resolution 0.4 $::env(TOP_IMAGE)
+} false
