@@ -96,3 +96,14 @@ Records of the runs marked with a name are in this folder.
      - 0
      - core 95.148 x 275.4, 51.74% utilization
      - lane_outline.rst
+   * - lane-route-3
+     - lane
+     - (this commit)
+     - routed, filled, GDS and views; whole sign-off
+     - +3.3
+     - 0
+     - +7.4
+     - 0 after repair
+     - 0
+     - core 95.148 x 275.4, 51.93% utilization
+     - lane_ir.rst

@@ -45,7 +45,9 @@ set lane_scan_out scan_out
 # power grid
 set lane_rail_width 0.018
 set lane_m5_width 0.12
-set lane_m5_pitch 5.4
+# M5 straps at 2.7 um give each SRAM supply pin twice the drops of the first
+# 5.4 um grid, which left 0.64% static drop at the bottom layer buffer.
+set lane_m5_pitch 2.7
 set lane_m5_offset 0.3
 set lane_m6_width 0.288
 set lane_m6_pitch 5.4
