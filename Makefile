@@ -6,6 +6,7 @@ include flow/kit.mk
 include tools/tools.mk
 
 .PHONY: all synth-lane synth-top eq-lane eq-top ci ci-model ci-function ci-lane ci-early FORCE
+.PHONY: signoff signoff-lane signoff-top signoff-checks
 
 all: synth-lane synth-top eq-lane eq-top
 
@@ -138,5 +139,19 @@ ci-lane: eq-lane lane-check lane-check-fails
 ci-early: lane-place synth-top
 	$(SIGNOFF) run signoff/prm_lane.toml --early $(LANE_PD)/place.def --out $(CI_OUT)/lane_early
 	$(SIGNOFF) run signoff/prm_top.toml --early $(TOP_SYNTH)/prm_top.v --out $(CI_OUT)/top_early
+
+# sign-off
+# Both levels from the RTL to GDS, the sign-off command on each, lane first,
+# then the project's own checks. -k lets every check run and report.
+signoff:
+	$(MAKE) -k signoff-lane signoff-top signoff-checks
+
+signoff-lane: lane lane-check
+	$(SIGNOFF) run signoff/prm_lane.toml
+
+signoff-top: top-gds top-check
+	$(SIGNOFF) run signoff/prm_top.toml
+
+signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane check-read-latency check-flat
 
 FORCE:

@@ -113,3 +113,48 @@ check-util-lane: build/lane/final.odb scripts/utilization.tcl
 # The check must refuse the same lane held to a target it misses.
 check-util-fails: build/lane/final.odb scripts/utilization.tcl
 	! UTIL_DB=$< UTIL_TARGET=60 UTIL_WINDOW=1 $(PNR) -exit scripts/utilization.tcl
+
+# flat timing of the top with the six routed lanes, from the netlists and
+# parasitics that the sign-off runs of both levels write
+FLAT_LANE_OUT ?= build/signoff/prm_lane-base
+FLAT_TOP_OUT ?= build/signoff/prm_top-base
+FLAT_RUNS = func.SS func.FF shift.SS shift.FF
+
+.PHONY: check-flat check-flat-fails
+
+check-flat: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).passed)
+
+$(CHECKS)/flat/%.passed: scripts/flat_timing.tcl FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	FLAT_MODE=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
+	    FLAT_LIBS="$(KIT_LIBS_$(word 2,$(subst ., ,$*))) $(KIT_SRAM_LIBS)" \
+	    FLAT_LANE_NETLIST=$(FLAT_LANE_OUT)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v \
+	    FLAT_LANE_SPEF=$(FLAT_LANE_OUT)/parasitics/$(word 2,$(subst ., ,$*)).spef \
+	    FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(word 2,$(subst ., ,$*)).spef \
+	    $(PNR) -threads 4 -exit scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat/$*.log
+	grep -q '^flat timing: passed' $(CHECKS)/flat/$*.log
+	touch $@
+
+# The check must fail when it asks for more slack than the layout has.
+check-flat-fails: scripts/flat_timing.tcl
+	mkdir -p $(CHECKS)/flat
+	! FLAT_MODE=func FLAT_CORNER=SS FLAT_FLOOR_PS=200 FLAT_LIBS="$(KIT_LIBS_SS) $(KIT_SRAM_LIBS)" \
+	    FLAT_LANE_NETLIST=$(FLAT_LANE_OUT)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v \
+	    FLAT_LANE_SPEF=$(FLAT_LANE_OUT)/parasitics/SS.spef FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/SS.spef \
+	    $(PNR) -threads 4 -exit scripts/flat_timing.tcl > $(CHECKS)/flat/fails.log 2>&1
+	grep -q '^flat timing: FAIL' $(CHECKS)/flat/fails.log
+
+# grid read to output pins, inside lane 0
+.PHONY: check-read-latency check-read-latency-fails
+
+check-read-latency:
+	mkdir -p $(CHECKS)/read_latency
+	$(call simulate,tests/read_latency/files.f,read_latency_tb) +bound=6 2>&1 | tee $(CHECKS)/read_latency/run.log
+	grep -q '^READ LATENCY PASS' $(CHECKS)/read_latency/run.log
+
+# The check must fail against a bound below the measured latency.
+check-read-latency-fails:
+	mkdir -p $(CHECKS)/read_latency
+	-$(call simulate,tests/read_latency/files.f,read_latency_tb) +bound=3 > $(CHECKS)/read_latency/fails.log 2>&1
+	grep -q '^READ LATENCY FAIL' $(CHECKS)/read_latency/fails.log

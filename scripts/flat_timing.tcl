@@ -1,0 +1,48 @@
+# flat timing of the top with its six routed lanes, one corner and mode a run
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set lanes 6
+
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+# netlists of both levels, linked at the top
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design prm_top
+
+# parasitics: the lane's on every copy, then the top's own nets
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  read_spef -path u_lane_$lane $::env(FLAT_LANE_SPEF)
+}
+read_spef $::env(FLAT_TOP_SPEF)
+
+# the top's constraints, after the clock tree
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc constraints/prm_top_$mode.sdc
+
+# The SRAMs sit inside the lanes, which the top's constraints see as macros,
+# so their typical-only views get the lanes' 10% derate here.
+set srams [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+set_propagated_clock [all_clocks]
+
+# results
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max
+report_checks -path_delay min
+report_tns
+puts [format "flat %s %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
+
+set floor [expr {[info exists ::env(FLAT_FLOOR_PS)] ? $::env(FLAT_FLOOR_PS) : 0.0}]
+if {$setup < $floor || $hold < $floor} {
+  puts "flat timing: FAIL"
+  exit 1
+}
+puts "flat timing: passed"
