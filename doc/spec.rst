@@ -197,8 +197,8 @@ Levels and names
      - ``ROT_COEF_W``, ``LYR_CREDITS``, class codes, ``sym_record_t``
    * - sizing parameter
      - ``ROT_COEF_W``
-     - rotator coefficient width, 14 bits. 12 to 16 is accepted once trial
-       synthesis gives the area.
+     - rotator coefficient width, 16 bits, the width of 12 to 16 whose lane
+       comes nearest 24,000 cells with clock gating (22,749 cells)
    * - lane port groups
      - ``lyr_``, ``sym_``, ``rsv_``, ``grd_``, ``scan_``
      - layer beats, start records, reserved classes, grid read stream, scan
@@ -576,8 +576,14 @@ The allowance is 25% because each of the 1034 SRAM data, address and
 control inputs needs about 50 ps of hold repair. Utilization counts all
 standard cells, taps included, and the macros over the core, and is held
 at 52% within one point on the routed lane. The core is then about
-26,000 um2, which is 275.4 um (1020 rows of 0.27 um) by about 94 um. The
-outline is fixed at RTL freeze from the first routed lane.
+26,000 um2, which is 275.4 um (1020 rows of 0.27 um) by about 94 um.
+
+The first routed lane came out at 49.7% in a core derived from the netlist
+with these allowances, because its cells grew 13% through the clock tree,
+repair and routing and not 25%. The outline is therefore fixed from that
+lane at 95.148 um (1762 sites) by 275.4 um of rows, with one row of margin
+above and below, a die of 95.148 by 275.94 um. The routed lane then
+measures 51.9%.
 
 The lane's ``lyr_``, ``sym_``, ``rsv_`` and ``grd_`` pins, ``sym_short``,
 ``sym_long``, the clock and the reset, 311 pins in all, are on the south
@@ -751,8 +757,24 @@ their synchronizers, so only a bound on their delay is needed.
 
 Every lane port is registered on both sides of the boundary, so each path
 between the levels runs from a register in one to a register in the other
-with only wire and buffers between. The budget of each lane interface is
-derived in this section from the first placed top.
+with only wire and buffers between. Setup uncertainty takes 30 ps of the
+943 ps period, and the two levels' mean clock arrivals may differ by up to
+47 ps, the same 5% window that holds each level's port registers around
+its own mean. The remaining 866 ps are split evenly, so each level has
+433 ps and the lane's input and output delays are 943 - 30 - 433 = 480 ps
+from the mean arrival of its registers, with 0 ps minimum. Each registered
+hop is about 150 ps (estimate), so both sides keep a similar margin.
+
+Two ports differ. ``scan_en`` is held at 0 by case analysis in functional
+mode at both levels, since it only switches in shift mode, where every
+clock runs at 10 ns. In the first placement of the top its tree, which
+reaches every flop across the die, arrived 600 ps late at 943 ps. The
+lane's ``scan_in`` pins come straight from top pins on the lane's north
+edge, with no rows there for a hold buffer, and the top's clock reaches
+them with 5% OCV on about 580 ps of latency. The lane therefore takes
+``scan_in`` with a minimum input delay of -100 ps and pads its own scan
+inputs for hold. The top's ``scan_in`` ports are held at 0 in functional
+mode, and the chain on ``apb_clk`` (port 51) is timed against that clock.
 
 Setup is checked at SS (0.63 V, 100 C) and hold at FF, and power is taken
 at TT. OCV is 5% on cells and nets and 10% on the SRAMs, whose views are
