@@ -39,3 +39,7 @@ set_output_delay {*}$core_ref -min 0 [all_outputs]
 # 5% of about 580 ps of latency either way. The lane therefore holds its
 # scan inputs for 100 ps more than the other ports.
 set_input_delay {*}$core_ref -min -100 [get_ports scan_in*]
+
+# The top ties scan_in low in functional mode, so its late budget only keeps
+# the scan inputs timed here. 300 ps leaves the hold padding room.
+set_input_delay {*}$core_ref -max 300 [get_ports scan_in*]

@@ -21,6 +21,15 @@ sdc = ["constraints/prm_lane_shift.sdc"]
 # lane port budgets: every port is registered on both sides of the boundary,
 # and each level takes 433 ps of the 866 ps left after setup uncertainty and
 # the 47 ps allowed between the two levels' clock means
+# scan inputs: padded 100 ps for hold, and held low by the top in
+# functional mode, where their late budget is 300 ps
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.1, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.48]
