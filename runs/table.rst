@@ -87,7 +87,7 @@ Records of the runs marked with a name are in this folder.
      - lane_outline.rst
    * - lane-route-2
      - lane
-     - (this commit)
+     - d6b10be
      - routed, filled, GDS and views
      - +28.6
      - 0
@@ -98,8 +98,9 @@ Records of the runs marked with a name are in this folder.
      - lane_outline.rst
    * - lane-route-3
      - lane
-     - (this commit)
-     - routed, filled, GDS and views; whole sign-off
+     - 021e578
+     - routed, filled, GDS and views; whole sign-off FAIL on setup only
+       (-3.2 ps, scan_in[3] to a scan input)
      - +3.3
      - 0
      - +7.4
@@ -107,3 +108,14 @@ Records of the runs marked with a name are in this folder.
      - 0
      - core 95.148 x 275.4, 51.93% utilization
      - lane_ir.rst
+   * - lane-route-4
+     - lane
+     - dd03a0f
+     - routed, filled, GDS and views; whole sign-off PASS
+     - +29.4 (sign-off in signoff_lane.txt)
+     - 0
+     - +7.5
+     - 0 after repair
+     - 0
+     - core 95.148 x 275.4, 51.92% utilization
+     - signoff_lane.txt
