@@ -6,6 +6,7 @@ set aspect_high 2.2
 set channel_limit 12.0
 set top_signal_layer M7
 set chain_clocks {core_clk core_clk core_clk apb_clk}
+set scan_buffer_reach 10.0
 
 read_lef $::env(KIT_TECH_LEF)
 foreach lef [concat $::env(KIT_CELL_LEFS) $::env(TOP_LANE_LEF)] {
@@ -72,30 +73,49 @@ set narrowest [tcl::mathfunc::min {*}$widths]
 result [expr {$narrowest > 0 && $widest <= $channel_limit * $dbu}] channels \
   "[lmap width $widths {um $width}] um, limit $channel_limit"
 
-# rows only in the strip
+# rows in the strip below the lanes and in the band above them only
 set lane_bottom [[[lindex $lanes 0] getBBox] yMin]
+set lane_top [[[lindex $lanes 0] getBBox] yMax]
+set lanes_west [[[lindex $lanes 0] getBBox] xMin]
+set lanes_east [[[lindex $lanes end] getBBox] xMax]
+set strip_rows 0
 set strip_top 0
 set strip_bottom [$die yMax]
+set band_rows 0
+set band_top 0
+set band_bottom [$die yMax]
 set outside 0
+set short 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set strip_top [expr {max($strip_top, [$box yMax])}]
-  set strip_bottom [expr {min($strip_bottom, [$box yMin])}]
-  if {[$box yMax] > $lane_bottom} {
+  if {[$box yMax] <= $lane_bottom} {
+    incr strip_rows
+    set strip_top [expr {max($strip_top, [$box yMax])}]
+    set strip_bottom [expr {min($strip_bottom, [$box yMin])}]
+  } elseif {[$box yMin] >= $lane_top} {
+    incr band_rows
+    set band_top [expr {max($band_top, [$box yMax])}]
+    set band_bottom [expr {min($band_bottom, [$box yMin])}]
+    if {[$box xMin] > $lanes_west || [$box xMax] < $lanes_east} {
+      incr short
+    }
+  } else {
     incr outside
   }
 }
-result [expr {[llength [$block getRows]] > 0 && !$outside}] rows \
-  "[llength [$block getRows]] rows, strip [um $strip_bottom] to [um $strip_top] um, $outside above it"
+result [expr {$strip_rows && $band_rows && !$outside && !$short}] rows \
+  "strip [um $strip_bottom] to [um $strip_top] um ($strip_rows rows), band [um $band_bottom] to [um $band_top] um\
+ ($band_rows rows[expr {$short ? ", $short short of the lanes' span" : ""}]), $outside beside the lanes"
 
 # hard blockages over the channels and side margins
 set regions {}
 set west [$die xMin]
+set north [expr {$band_rows ? $band_bottom : [$die yMax]}]
 foreach inst $lanes {
-  lappend regions [list $west $strip_top [[$inst getBBox] xMin] [$die yMax]]
+  lappend regions [list $west $strip_top [[$inst getBBox] xMin] $north]
   set west [[$inst getBBox] xMax]
 }
-lappend regions [list $west $strip_top [$die xMax] [$die yMax]]
+lappend regions [list $west $strip_top [$die xMax] $north]
 set hard {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
@@ -328,6 +348,37 @@ foreach inst [$block getInsts] {
 }
 result [expr {![llength $loose]}] chained_flops \
   "[dict size $chained] flops in chains, $asynchronous asynchronous flops kept out[expr {[llength $loose] ? ", outside: [lrange $loose 0 4]" : ""}]"
+
+# a buffer right at each of the lanes' scan ports
+set lane_scan_ports {}
+foreach bterm [ports "^scan_(in|out)\\\[\\d+\\\]\$"] {
+  regexp {\[(\d+)\]} [$bterm getName] -> bit
+  if {$bit < $top_scan_first_bit} {
+    lappend lane_scan_ports $bterm
+  }
+}
+set far {}
+foreach bterm $lane_scan_ports {
+  set net [$bterm getNet]
+  set inst NULL
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+  }
+  if {$inst eq "NULL" || ![is_buffer $inst]} {
+    lappend far "[$bterm getName] unbuffered"
+    continue
+  }
+  set pin [$bterm getBBox]
+  set cell [$inst getBBox]
+  set distance [expr {abs([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) / 2
+    + abs([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]) / 2}]
+  if {$distance > $scan_buffer_reach * $dbu || [$cell yMin] < $lane_top} {
+    lappend far "[$bterm getName] at [um $distance] um"
+  }
+}
+set note [expr {[llength $far] ? ", not: [join [lrange $far 0 4] {, }]" : ""}]
+result [expr {[llength $lane_scan_ports] && ![llength $far]}] scan_buffers \
+  "[llength $lane_scan_ports] lane scan ports, each with a buffer in the band within $scan_buffer_reach um$note"
 
 # routing layers of the flow
 lassign [split $top_signal_layers -] lowest highest

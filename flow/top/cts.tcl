@@ -41,7 +41,12 @@ foreach scene {func_SS func_FF} {
 # Repeaters stand on a line through the middle of the strip, from the port
 # to the strip's centre, where the tree takes over. They are dont_touch so
 # that neither the tree builder nor the repairs take them out.
-set row_boxes [lmap row [$block getRows] {$row getBBox}]
+set lane_south [tcl::mathfunc::min {*}[lmap lane $lanes {[[$block findInst $lane] getBBox] yMin}]]
+set row_boxes [lmap row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $lane_south} continue
+  set box
+}]
 set strip_west [expr {[tcl::mathfunc::min {*}[lmap box $row_boxes {$box xMin}]] / double($dbu)}]
 set strip_east [expr {[tcl::mathfunc::max {*}[lmap box $row_boxes {$box xMax}]] / double($dbu)}]
 set strip_south [expr {[tcl::mathfunc::min {*}[lmap box $row_boxes {$box yMin}]] / double($dbu)}]
@@ -72,48 +77,34 @@ clock_tree_synthesis -max_sink_slew $top_clock_max_sink_slew
 # The port budgets refer to the mean register arrival, which only a built
 # tree has, so both modes are read again.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(TOP_SDC)
-read_sdc -mode shift $::env(TOP_SHIFT_SDC)
+read_constraints
 estimate_parasitics -placement
 report_scenes $top_scenes
 
 # scan enable into the lanes
-# A lane takes scan_en at the middle of its north edge, and with rows only in
-# the strip its wire runs up a channel unbuffered. Each lane gets a driver of
-# its own at the foot of the nearer channel, and a wide rule on that net, so
-# that the slew at the pin stays within the lane's limit. The drivers are
-# dont_touch, since setup repair would otherwise take them out again.
-set lane_boxes [lsort -integer -index 0 [lmap lane $lanes {
-  set box [[$block findInst $lane] getBBox]
-  list [$box xMin] [$box xMax]
+# A lane takes scan_en at the middle of its north edge. Each lane gets a
+# driver of its own in the north band right above that pin, dont_touch since
+# setup repair would otherwise take it out again.
+set lane_north [tcl::mathfunc::max {*}[lmap lane $lanes {[[$block findInst $lane] getBBox] yMax}]]
+set band_south [tcl::mathfunc::min {*}[lmap row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $lane_north} continue
+  $box yMin
 }]]
-set channels {}
-foreach west [lrange $lane_boxes 0 end-1] east [lrange $lane_boxes 1 end] {
-  lappend channels [expr {([lindex $west 1] + [lindex $east 0]) / 2.0 / $dbu}]
-}
-create_ndr -name lane_scan_enable -width $top_lane_enable_rule -spacing $top_lane_enable_rule
 foreach lane $lanes {
   set iterm [[$block findInst $lane] findITerm $top_scan_enable]
   lassign [$iterm getAvgXY] - pin_x
   set pin_x [expr {$pin_x / double($dbu)}]
-  set channel [lindex $channels 0]
-  foreach x $channels {
-    if {abs($x - $pin_x) < abs($channel - $pin_x)} {
-      set channel $x
-    }
-  }
   set buffer [insert_buffer -load_pins [get_pins $lane/$top_scan_enable] -buffer_cell $top_lane_enable_cell \
-    -location [list $channel [expr {$strip_north - 1.0}]] -buffer_name ${lane}_scan_enable \
+    -location [list $pin_x [expr {$band_south / double($dbu)}]] -buffer_name ${lane}_scan_enable \
     -net_name ${lane}_scan_enable]
   set_dont_touch $buffer
-  set net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
-  assign_ndr -ndr lane_scan_enable -net [$net getName]
-  puts [format "cts: %s takes %s from x %.1f um" $lane $top_scan_enable $channel]
+  puts [format "cts: %s takes %s from a driver at x %.1f um" $lane $top_scan_enable $pin_x]
 }
 detailed_placement
 
 # repair
-repair_design -slew_margin $top_slew_margin -cap_margin $top_cap_margin
+repair_electrical
 repair_timing -setup -setup_margin $top_setup_margin
 repair_timing -hold -hold_margin $top_hold_margin
 detailed_placement

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] scenes.tcl]
 
 # extracted timing of the routed top
 read_spef $::env(TOP_BUILD)/route.spef
+read_constraints
 report_scenes $top_scenes
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -14,7 +15,7 @@ puts [format "eco: setup slack %.1f ps, hold slack %.1f ps before" $setup_slack 
 # repair and incremental route
 if {$setup_slack < $top_setup_margin || $hold_slack < $top_eco_hold_margin} {
   global_route -start_incremental
-  repair_design -slew_margin $top_slew_margin -cap_margin $top_cap_margin
+  repair_electrical
   repair_timing -setup -setup_margin $top_setup_margin
   repair_timing -hold -hold_margin $top_eco_hold_margin
   detailed_placement

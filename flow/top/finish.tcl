@@ -28,6 +28,7 @@ write_def $::env(TOP_BUILD)/final.def
 extract_parasitics -ext_model_file $::env(KIT_RCX)
 write_spef $::env(TOP_BUILD)/final.spef
 read_spef $::env(TOP_BUILD)/final.spef
+read_constraints
 report_scenes $top_scenes
 report_clock_latency
 report_clock_skew

@@ -84,29 +84,34 @@ set lane_west [snap_up $top_side_margin $top_lane_grid]
 set die_width [expr {2 * $lane_west + ($top_lane_count - 1) * $lane_pitch + $lane_width}]
 # A wider lane than planned would stretch the die past the aspect limit, so
 # the strip then takes more rows.
-set fixed_height [expr {$top_core_inset + $top_strip_to_lane_rows * $row_height + $lane_height + $top_north_margin}]
+set fixed_height [expr {$top_core_inset + $lane_height + $top_north_margin
+  + ($top_strip_to_lane_rows + $top_lane_to_band_rows + $top_band_rows) * $row_height}]
 set strip_rows [expr {max($top_strip_rows,
   int(ceil(($die_width / $top_aspect_limit - $fixed_height) / $row_height - 1e-6)))}]
 set strip_bottom $top_core_inset
 set strip_top [expr {$strip_bottom + $strip_rows * $row_height}]
 set lane_south [expr {$strip_top + $top_strip_to_lane_rows * $row_height}]
 set lane_north [expr {$lane_south + $lane_height}]
-set die_height [expr {$lane_north + $top_north_margin}]
+set band_bottom [expr {$lane_north + $top_lane_to_band_rows * $row_height}]
+set band_top [expr {$band_bottom + $top_band_rows * $row_height}]
+set die_height [expr {$band_top + $top_north_margin}]
 
 initialize_floorplan -site $top_site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $top_core_inset $strip_bottom [expr {$die_width - $top_core_inset}] $lane_north]
+  -core_area [list $top_core_inset $strip_bottom [expr {$die_width - $top_core_inset}] $band_top]
 source $::env(KIT_TRACKS)
 
-# rows in the strip only
+# rows in the strip and the north band only
 set strip_top_dbu [expr {round($strip_top * $dbu)}]
+set band_bottom_dbu [expr {round($band_bottom * $dbu)}]
 foreach row [$block getRows] {
-  if {[lindex [$row getOrigin] 1] >= $strip_top_dbu} {
+  set y [lindex [$row getOrigin] 1]
+  if {$y >= $strip_top_dbu && $y < $band_bottom_dbu} {
     odb::dbRow_destroy $row
   }
 }
-if {[llength [$block getRows]] != $strip_rows} {
-  error "floorplan: [llength [$block getRows]] rows in the strip, expected $strip_rows"
+if {[llength [$block getRows]] != $strip_rows + $top_band_rows} {
+  error "floorplan: [llength [$block getRows]] rows, expected $strip_rows in the strip and $top_band_rows in the band"
 }
 
 # lanes west to east
@@ -122,16 +127,16 @@ foreach inst $lanes {
 
 # keep-outs
 # Rows beside the lanes would be shorter than the tap rule allows, so the
-# margins, the channels and the bands above and below the lanes get none and
+# margins, the channels and the gaps above and below the lanes get none and
 # are closed to placement.
 set edges [concat 0 {*}$lane_boxes $die_width]
 foreach {west east} $edges {
-  create_blockage -region [list $west $strip_top $east $die_height]
+  create_blockage -region [list $west $strip_top $east $band_bottom]
 }
 set lanes_west [lindex $lane_boxes 0 0]
 set lanes_east [lindex $lane_boxes end 1]
 create_blockage -region [list $lanes_west $strip_top $lanes_east $lane_south]
-create_blockage -region [list $lanes_west $lane_north $lanes_east $die_height]
+create_blockage -region [list $lanes_west $lane_north $lanes_east $band_bottom]
 
 # south edge
 # The input stream takes the west end and each grid stream sits under its
@@ -186,23 +191,24 @@ foreach port $west_ports {
   set next_y [expr {$y + $top_west_pin_pitch}]
 }
 
-# north edge, each lane's chains above it
+# north edge, each scan port straight above the lane pin on its net
 set north_grid [track_grid $top_north_pin_layer]
-set scan_pins [lmap mterm [$lane_master getMTerms] {
-  if {![string match scan_* [$mterm getName]]} continue
-  expr {([[$mterm getBBox] xMin] + [[$mterm getBBox] xMax]) / 2}
-}]
-set scan_center [micron [expr {[tcl::mathop::+ {*}$scan_pins] / [llength $scan_pins]}]]
 set lane_index 0
-foreach box $lane_boxes {
+foreach inst $lanes {
   set low [expr {8 * $lane_index}]
   set ports [concat [bus_ports $top_scan_in $low [expr {$low + 7}]] [bus_ports $top_scan_out $low [expr {$low + 7}]]]
-  set span [expr {([llength $ports] - 1) * $top_north_pin_pitch}]
-  set next_x [expr {max([lindex $box 0] + $scan_center - $span / 2, [lindex $box 0])}]
   foreach port $ports {
-    set x [on_track $next_x $north_grid]
+    set pin_x ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        lassign [$iterm getAvgXY] - pin_x
+      }
+    }
+    if {$pin_x eq ""} {
+      error "floorplan: $port does not reach [$inst getName]"
+    }
+    set x [on_track [micron $pin_x] $north_grid]
     place_pin -pin_name $port -layer $top_north_pin_layer -location [list $x $die_height] -force_to_die_boundary
-    set next_x [expr {$x + $top_north_pin_pitch}]
   }
   incr lane_index
 }
@@ -220,8 +226,10 @@ tapcell -distance $top_tap_distance \
   -halo_width_x 0 \
   -halo_width_y 0
 
-puts [format "floorplan: die %.3f x %.3f um, strip %.3f x %.3f um, lanes %.3f x %.3f um, channels %.3f um" \
-  $die_width $die_height [expr {$die_width - 2 * $top_core_inset}] [expr {$strip_top - $strip_bottom}] \
-  $lane_width $lane_height $channel_width]
+puts [format "floorplan: die %.3f x %.3f um (%.2f to 1), strip %.3f x %.3f um, band %.3f x %.3f um at y %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width - 2 * $top_core_inset}] \
+  [expr {$strip_top - $strip_bottom}] [expr {$die_width - 2 * $top_core_inset}] [expr {$band_top - $band_bottom}] \
+  $band_bottom]
+puts [format "floorplan: lanes %.3f x %.3f um, channels %.3f um" $lane_width $lane_height $channel_width]
 
 write_db $::env(TOP_BUILD)/floorplan.odb

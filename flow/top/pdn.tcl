@@ -14,25 +14,25 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# strip grid
-# M8 and M9 span the die. The rest serves the strip's rows, and M9 carries the
-# bumps, so it is also the top's supply pin layer.
-define_pdn_grid -name strip -voltage_domains CORE -pins M9
-add_pdn_stripe -grid strip -layer M1 -width $top_rail_width -followpins
-add_pdn_stripe -grid strip -layer M2 -width $top_rail_width -followpins
-add_pdn_stripe -grid strip -layer M5 -width $top_m5_width -pitch $top_m5_pitch -offset $top_m5_offset
-add_pdn_stripe -grid strip -layer M6 -width $top_m6_width -pitch $top_m6_pitch -offset $top_m6_offset
-add_pdn_stripe -grid strip -layer M7 -width $top_m7_width -pitch $top_m7_pitch -offset $top_m7_offset
-add_pdn_stripe -grid strip -layer M8 -width $top_m8_width -pitch $top_m8_pitch -offset $top_m8_offset
-add_pdn_stripe -grid strip -layer M9 -width $top_m9_width -pitch $top_m9_pitch -offset $top_m9_offset \
+# core grid
+# M8 and M9 span the die. The rest serves the rows of the strip and the north
+# band, and M9 carries the bumps, so it is also the top's supply pin layer.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $top_rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $top_rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $top_m5_width -pitch $top_m5_pitch -offset $top_m5_offset
+add_pdn_stripe -grid core -layer M6 -width $top_m6_width -pitch $top_m6_pitch -offset $top_m6_offset
+add_pdn_stripe -grid core -layer M7 -width $top_m7_width -pitch $top_m7_pitch -offset $top_m7_offset
+add_pdn_stripe -grid core -layer M8 -width $top_m8_width -pitch $top_m8_pitch -offset $top_m8_offset
+add_pdn_stripe -grid core -layer M9 -width $top_m9_width -pitch $top_m9_pitch -offset $top_m9_offset \
   -extend_to_boundary
-add_pdn_connect -grid strip -layers {M1 M2}
-add_pdn_connect -grid strip -layers {M2 M5}
-add_pdn_connect -grid strip -layers {M5 M6}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
 # Stock via arrays on these two pairs break the cut spacing rules.
-add_pdn_connect -grid strip -layers {M6 M7} -cut_pitch $top_m67_cut_pitch
-add_pdn_connect -grid strip -layers {M7 M8}
-add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch $top_m89_cut_pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $top_m67_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_m89_cut_pitch
 
 # lane grid
 # M8 straps cross each lane and land on its M7 supply pins.
@@ -41,9 +41,9 @@ add_pdn_stripe -grid lane -layer M8 -width $top_m8_width -pitch $top_m8_pitch -o
 add_pdn_connect -grid lane -layers {M7 M8}
 add_pdn_connect -grid lane -layers {M8 M9} -cut_pitch $top_m89_cut_pitch
 
-# The strip's M5 to M7 straps would also run up the channels and margins.
-# Routing blockages there, over the placement keep-outs that lie beside the
-# lanes, hold them to the strip while the grid is built.
+# The M5 to M7 straps would also run up the channels and margins. Routing
+# blockages there, over the placement keep-outs that lie beside the lanes,
+# hold them to the strip and the band while the grid is built.
 set lane_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -74,6 +74,36 @@ foreach obstruction $held {
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $::env(TOP_BUILD)/pdn_$net.rpt
+}
+
+# north band
+# Its rails reach the bumps only through an M8 strap of each net over the
+# band, where the M8 pitch must put one.
+set lane_north 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set lane_north [expr {max($lane_north, [[$inst getBBox] yMax])}]
+  }
+}
+set band_rows [lmap row [$block getRows] {
+  if {[[$row getBBox] yMin] < $lane_north} continue
+  set row
+}]
+set band_south [tcl::mathfunc::min {*}[lmap row $band_rows {[$row getBBox] yMin}]]
+set band_north [tcl::mathfunc::max {*}[lmap row $band_rows {[$row getBBox] yMax}]]
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M8" && [$wire yMin] >= $band_south} {
+        lappend straps [format %.3f-%.3f [expr {double([$wire yMin]) / $dbu}] [expr {double([$wire yMax]) / $dbu}]]
+      }
+    }
+  }
+  if {![llength $straps]} {
+    error "pdn: no $net_name strap on M8 over the north band"
+  }
+  puts "pdn: north band [format %.3f-%.3f [expr {double($band_south) / $dbu}] [expr {double($band_north) / $dbu}]] um, $net_name M8 at $straps um"
 }
 
 # bump feed points

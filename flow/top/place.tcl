@@ -29,19 +29,14 @@ if {[regexp {There (is|are) [1-9]} $unconstrained]} {
 # port buffers
 # Every port that meets logic gets a buffer of its own at the edge, kept
 # dont_touch because setup repair would remove some. The clock inputs get
-# theirs with the tree. The scan ports of the lanes run straight into the
-# lanes with no row near them, so their nets are dont_touch: a cell on one
-# would stand in the strip and lead the net round a lane.
+# theirs with the tree. The lanes' scan ports on the north edge get theirs in
+# the north band, right below the port.
 set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in $top_clock_ports} continue
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $top_clock_ports} continue
   set cells [lmap iterm [$net getITerms] {[$iterm getInst] getMaster}]
-  if {1 in [lmap cell $cells {$cell isBlock}]} {
-    set_dont_touch [get_nets [$net getName]]
-    continue
-  }
   if {![llength $cells]} continue
   if {[lsearch -regexp -not [lmap cell $cells {$cell getName}] {^(BUF|INV)}] < 0} continue
   set box [$bterm getBBox]
@@ -101,6 +96,24 @@ for {set index 0} {$index < [llength $lanes]} {incr index} {
   }
 }
 
+# north band
+# Besides the scan port buffers, only the scan enable's buffers near the
+# lanes' pins are expected there.
+set lane_north 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set lane_north [expr {max($lane_north, [[$inst getBBox] yMax])}]
+  }
+}
+set band_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [[$inst getBBox] yMin] < $lane_north} continue
+  lappend band_cells [$inst getName]
+}
+set band_buffers [llength [lsearch -all $band_cells port_buffer*]]
+puts "place: [llength $band_cells] cells in the north band, $band_buffers of them port buffers"
+
 # scan enable tree
 set enable_loads [llength [[[$block findBTerm $top_scan_enable] getNet] getITerms]]
 puts "place: $top_scan_enable port drives $enable_loads pins"
@@ -115,7 +128,7 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# strip utilization
+# row utilization
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -127,7 +140,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
-puts [format "place: cells %.1f um2 in %.1f um2 of rows, strip utilization %.1f%%" \
+puts [format "place: cells %.1f um2 in %.1f um2 of rows, row utilization %.1f%%" \
   [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] [expr {100 * $cell_area / $row_area}]]
 report_design_area
 

@@ -13,10 +13,12 @@ estimate_parasitics -global_routing
 report_scenes $top_scenes
 
 # repair on global routes
+# Hold waits for the extracted wires of the ECO stage. The router's estimate
+# of the clock trunk is about twice its extracted delay, and the hold buffers
+# placed against it stayed on the port paths, where they cost setup at SS.
 global_route -start_incremental
-repair_design -slew_margin $top_slew_margin -cap_margin $top_cap_margin
+repair_electrical
 repair_timing -setup -setup_margin $top_setup_margin
-repair_timing -hold -hold_margin $top_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -54,5 +56,6 @@ write_db $::env(TOP_BUILD)/route.odb
 extract_parasitics -ext_model_file $::env(KIT_RCX)
 write_spef $::env(TOP_BUILD)/route.spef
 read_spef $::env(TOP_BUILD)/route.spef
+read_constraints
 report_scenes $top_scenes
 report_clock_latency

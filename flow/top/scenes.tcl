@@ -13,8 +13,14 @@ set_wire_rc -clock -layer $top_clock_rc_layer
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
 # both modes at both corners
-read_sdc -mode func $::env(TOP_SDC)
-read_sdc -mode shift $::env(TOP_SHIFT_SDC)
+# The port budgets take their reference pin from the clock arrivals at the
+# time the constraints are read, so each stage reads them again once its
+# wires are extracted, as sign-off does.
+proc read_constraints {} {
+  read_sdc -mode func $::env(TOP_SDC)
+  read_sdc -mode shift $::env(TOP_SHIFT_SDC)
+}
+read_constraints
 define_scene func_SS -mode func -liberty $slow_libs
 define_scene func_FF -mode func -liberty $fast_libs
 define_scene shift_SS -mode shift -liberty $slow_libs
@@ -32,4 +38,18 @@ proc report_scenes {scenes} {
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
+}
+
+# repair of slew, load and fanout
+# Both modes hold scan_en constant, and the timer then takes the nets of its
+# tree as ideal, so no repair sees their slews, while sign-off times them as
+# if they switched. The repair therefore runs with the case analysis lifted,
+# and both modes read their constraints again after it.
+proc repair_electrical {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::top_scan_enable]
+  }
+  repair_design -slew_margin $::top_slew_margin -cap_margin $::top_cap_margin
+  read_constraints
 }

@@ -19,13 +19,17 @@ set top_strip_rows 82
 set top_aspect_limit 2.2
 set top_strip_to_lane_rows 2
 set top_north_margin 1.08
+# The north band holds the buffers of the lanes' scan ports. Its height is set
+# by the power grid, which needs one M8 strap of each net over it. Two 1.6 um
+# straps 4.0 um apart span 5.6 um, and 24 rows give 6.48 um.
+set top_band_rows 24
+set top_lane_to_band_rows 2
 
 # pins
 set top_south_pin_layer M5
 set top_north_pin_layer M5
 set top_west_pin_layer M4
 set top_south_pin_pitch 0.384
-set top_north_pin_pitch 0.384
 set top_west_pin_pitch 0.192
 set top_corner_keepout 2.0
 set top_pin_group_gap 2.0
@@ -98,7 +102,6 @@ set top_cap_margin 10
 
 # scan enable into the lanes
 set top_lane_enable_cell BUFx16f_ASAP7_75t_R
-set top_lane_enable_rule {M2:M7 *2}
 
 # eco
 set top_eco_hold_margin 5

@@ -148,14 +148,18 @@ $(TOP_PD)/floorplan_check.passed: $(TOP_PD)/floorplan_check.inputs
 	TOP_CHECK_DEF='$(TOP_PD)/place.def' $(top_pd_check) 2>&1 | tee $(TOP_PD)/floorplan_check.txt
 	touch $@
 
-# The check must reject a copy of the placed top with two lanes swapped, and
-# one whose placement blockages are soft.
+# The check must reject a copy of the placed top with two lanes swapped, one
+# whose placement blockages are soft, and one with a row at mid-height across
+# the lanes and channels.
 top-check-fails: $(TOP_PD)/place.def
 	mkdir -p $(TOP_PD)/broken
 	sed -e 's/- u_lane_1 /- u_lane_swap /; s/- u_lane_2 /- u_lane_1 /; s/- u_lane_swap /- u_lane_2 /' \
 	    $< > $(TOP_PD)/broken/lanes_swapped.def
 	sed -e 's/- PLACEMENT RECT/- PLACEMENT + SOFT RECT/' $< > $(TOP_PD)/broken/soft_keep_outs.def
-	for def in lanes_swapped soft_keep_outs; do \
+	awk '/^DIEAREA/ { middle = int($$8 / 540) * 270 } { print } \
+	    /^ROW / && !done { $$2 = "ROW_BESIDE_LANES"; $$5 += middle; print; done = 1 }' \
+	    $< > $(TOP_PD)/broken/row_beside_lanes.def
+	for def in lanes_swapped soft_keep_outs row_beside_lanes; do \
 	    if TOP_CHECK_DEF=$(TOP_PD)/broken/$$def.def $(top_pd_check) > $(TOP_PD)/broken/$$def.txt 2>&1; then \
 	        echo "the check passed the broken copy $$def.def"; exit 1; \
 	    fi; \
