@@ -599,14 +599,22 @@ distributor, the merge paths and each lane's ``prm_rsv_gen`` under its
 lane. The register file and ``prm_cfg_cdc`` sit at the west end. The
 strip's height is set by the lane buses that it carries and not by its
 cells, which fill about a fifth of it (15,000 cells, estimate).
-Standard-cell rows exist only in the strip. The channels and side margins
-have no rows and carry a hard placement blockage, because rows there would
-be shorter than the tap rule allows.
+Standard-cell rows exist in the strip and in a band of 24 rows along the
+north edge, two rows above the lanes. Every scan port of the lanes must
+meet a buffer at the top, and without rows near the north edge these ports
+ran straight into the lanes. The band holds one buffer right below each of
+the 96 ports and the lanes' scan-enable drivers. Its height is set by the
+power grid, which needs one M8 strap of each net over it (two 1.6 um straps
+4.0 um apart), and not by its cells. Its rows span the die, so they are long
+enough for taps at the kit's distance. The channels, the side margins and
+the gaps between the lanes and the strip or band have no rows and carry a
+hard placement blockage, because rows there would be shorter than the tap
+rule allows.
 
-The width is 6 x 94 + 5 x 10 = 614 um with side margins of about 5.5 um,
-and the height is 275.4 um of lane over the strip with a few microns at
-the north edge for the scan wiring. The die is about 625 um by 300 um,
-2.1 to 1.
+The plan gave a width of 6 x 94 + 5 x 10 = 614 um with side margins of
+about 5.5 um and a die of about 625 um by 300 um. With the lane fixed at
+95.148 um, channels of 10.44 um and the north band, the die is 633.7 um by
+307.8 um, 2.06 to 1.
 
 .. list-table::
    :header-rows: 1
