@@ -1,6 +1,6 @@
 CHECKS = build/checks
 CHECK_LANE_DB ?= build/lane/final.odb
-CHECK_TOP_DB ?= build/top/place.odb
+CHECK_TOP_DB ?= build/top/final.odb
 CHECK_LANE_CHAINS = 8
 # 48 chains pass through the six lanes and 4 belong to the top
 CHECK_TOP_CHAINS = 52
