@@ -152,6 +152,6 @@ signoff-lane: lane lane-check
 signoff-top: top-gds top-check
 	$(SIGNOFF) run signoff/prm_top.toml
 
-signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane check-read-latency check-flat
+signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane check-read-latency check-flat check-vt-final
 
 FORCE:

@@ -158,3 +158,10 @@ check-read-latency-fails:
 	mkdir -p $(CHECKS)/read_latency
 	-$(call simulate,tests/read_latency/files.f,read_latency_tb) +bound=3 > $(CHECKS)/read_latency/fails.log 2>&1
 	grep -q '^READ LATENCY FAIL' $(CHECKS)/read_latency/fails.log
+
+# SLVT share of the final netlists that sign-off writes
+.PHONY: check-vt-final
+
+check-vt-final:
+	$(TCLSH) scripts/vt_share.tcl $(FLAT_LANE_OUT)/layout/final.v -slvt_limit $(SLVT_LIMIT)
+	$(TCLSH) scripts/vt_share.tcl $(FLAT_TOP_OUT)/layout/final.v -slvt_limit $(SLVT_LIMIT) -async_scope '$(TOP_ASYNC_SCOPE)'

@@ -20,7 +20,7 @@ set by_vt [dict create LVT 0 RVT 0 SLVT 0]
 set flops [dict create]
 set macros [dict create]
 set faults {}
-foreach {- cell instance} [regexp -all -inline -line {^\s+([A-Za-z]\w*)\s+(\\\S+|\w[\w\[\]$]*)\s*\($} $text] {
+foreach {- cell instance} [regexp -all -inline -line {^\s+([A-Za-z]\w*)\s+(\\\S+|\w[\w\[\]$]*)\s*\(} $text] {
     if {[regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} $cell -> base suffix]} {
         dict incr by_vt [dict get $vt_names $suffix]
         if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $base]} {
