@@ -77,3 +77,39 @@ reason = "scan flip-flops are swapped in and the chains stitched after the first
 [[rebuilt]]
 committed = "signoff/prm_top.power.toml"
 built = "build/top/power_sources.toml"
+
+# APB addresses are word addresses, so the byte offset is never decoded
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "bits 1:0 of the byte address are ignored, as the interface defines"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_req", "u_cfg_cdc.cfg_ack", "u_cfg_cdc.cfg_loaded", "u_cfg_cdc.status_req", "u_cfg_cdc.status_ack"]
+reason = "four-phase request and acknowledge of the configuration transfer and the status snapshot, and the core's loaded flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta_n", "u_core_reset_sync.rst_out_n"]
+reason = "outside pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.meta_n", "u_apb_reset_sync.rst_out_n"]
+reason = "outside pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.committed_cfg"]
+to = ["u_cfg_cdc.core_cfg"]
+reason = "the committed set is held still from the request until the acknowledge, and the core captures it under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.core_status"]
+to = ["u_cfg_cdc.apb_status"]
+reason = "the counts' snapshot is held still under the status handshake, and the APB side captures it under the synchronized acknowledge"
