@@ -119,3 +119,14 @@ Records of the runs marked with a name are in this folder.
      - 0
      - core 95.148 x 275.4, 51.92% utilization
      - signoff_lane.txt
+   * - top-route-1
+     - top
+     - 0ccec38
+     - routed, filled, GDS; whole sign-off FAIL on structure, crossings (both listed since) and ir
+     - +76.3 (sign-off)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - signoff_top.txt
