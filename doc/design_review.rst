@@ -171,3 +171,75 @@ count or a margin.
      - The interface limits a carrier to 16 of any 32 consecutive beats, and
        the prefetch FIFO holds at least 12 words per layer.
      - bench run ``runs16`` (fails above 3780 cycles)
+
+Changes after the first layout
+------------------------------
+
+The architecture changed in eight places while the first lane and top were
+laid out, and these changes were reviewed by the same method. Synthesis
+infers clock gates on banks of 16 bits or more (328 in the lane) and
+``ROT_COEF_W`` is 16. The lane outline is fixed at 95.148 um from the first
+routed lane. ``scan_en`` is held by case analysis at both levels, the top
+holds ``scan_in`` at 0 in functional mode, and the lane takes ``scan_in``
+with a minimum input delay of -100 ps and a late budget of 300 ps. A band of
+24 rows on the top's north edge holds the scan port buffers and the lanes'
+scan-enable drivers. The lane's M5 straps are at 2.7 um pitch. The RTL's
+internal assertions were removed, and the interface gives a lane's rate as
+one symbol in 1207 cycles.
+
+Six of these held when worked through. Every inferred gate has its test
+enable on ``scan_en`` after scan insertion, the synchronous reset is part of
+each inferred enable, and the gated netlist is equivalent to the RTL. At a
+width of 16 the rotator keeps 18 bits before the gain, so a full-scale RE
+turned by 45 degrees (46,341) does not wrap. The fixed outline of 1762 sites
+measures 51.9% on the routed lane, its 311 south pins fit the 61.7 um
+between the macro columns at one pin in four M5 tracks, and the top comes to
+633.7 by 307.8 um (2.06 to 1) with channels of 10.44 um. The band's 6.48 um
+covers the 5.3 um that one M8 strap of each net spans, and its rows run the
+full width of the die, so they take taps. The lane's clock spread at its
+scan inputs is 29 ps each way (5% of about 580 ps), well inside the 100 ps
+pad, and the band buffer only delays the data further. The denser straps
+bring the lane's drop to 0.546% against 0.6% with a clean route. The
+assertions fired only before the reset had reached the registered reset that
+enabled them, which is not a fault of the design. The two faults below
+remain, and neither fix is yet in the specification or the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - medium, input stalls within the stated rate
+     - A lane maps every symbol in 1207 cycles whatever its data count, but
+       the specification (section Input order) still allows a carrier one
+       beat in two in CDD and one in four in SFBC over long windows, and the
+       interface repeats the SFBC rate beside the new rule. A CDD cell RS
+       symbol (D = 800, 400 beats) sent at one beat in two arrives in 800
+       cycles and leaves about 135 beats waiting, nearly all of the lane's
+       input FIFO and layer buffer (140 beats), so ``s_axis_tready`` falls
+       early in the next symbol. At D = 1200 the shortfall of 7 cycles a
+       symbol fills the same buffering after about 40 symbols.
+     - State the long-window limit once, as one symbol per carrier in 1207
+       cycles in either mode, and remove the rates of one beat in two and
+       one in four from both documents. The rule of 16 in 32 beats stays
+       for short windows.
+     - bench run ``first_flag`` (symbol rate bound of 1207 cycles)
+   * - T2
+     - medium, margin not checked
+     - The shift constraints of both levels hold ``scan_en`` at 1 by case
+       analysis, as the functional ones hold it at 0, so no mode times the
+       ``scan_en`` tree into the scan flops and clock gates. The lane's
+       timing view, written in functional mode, has no arc at its
+       ``scan_en`` pin, and the top's 200 ps budget for the port is never
+       checked. At the first top placement the tree reached the lane pins
+       600.8 ps late for 943 ps, which leaves about 8.5 ns at 10 ns, but a
+       tree of any delay would pass sign-off.
+     - In the shift constraints of both levels, replace the case analysis
+       on ``scan_en`` with an input delay, and give the lane's pin a budget
+       from the top's arrival, so that the tree is timed at 10 ns.
+     - sign-off slack of both levels in mode ``shift``

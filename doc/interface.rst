@@ -160,15 +160,14 @@ needed beat are ignored and not counted.
 release until the committed configuration has been loaded into the core
 domain.
 
-Sustained rate. The block accepts one beat per cycle of CDD symbols when
-the carriers are interleaved so that no carrier receives more than 16 of any
-32 consecutive accepted beats. A lane takes an SFBC beat in four cycles, so
-for SFBC symbols a carrier's share over a window longer than the lane's
-buffering must stay at one beat in four. A lane maps one symbol in 1207
-cycles (1200 REs and 7 cycles between symbols), so over many symbols a
-carrier may receive at most one symbol's beats per 1207 cycles. A carrier
-that receives beats faster over a longer window back-pressures the input
-once its lane's buffering fills. Any order is mapped correctly.
+Sustained rate. The block accepts one beat per cycle when the carriers are
+interleaved so that no carrier receives more than 16 of any 32 consecutive
+accepted beats. A lane maps one symbol in 1207 cycles (1200 REs and 7
+cycles between symbols) in either mode, so over windows longer than its
+buffering (12 beats of input FIFO and 128 beats of layer buffer) a carrier
+may receive at most one symbol's beats per 1207 cycles. A carrier that
+receives beats faster back-pressures the input once its lane's buffering
+fills. Any order is mapped correctly.
 
 Grid outputs
 ------------

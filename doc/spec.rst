@@ -375,11 +375,14 @@ Input order
 ~~~~~~~~~~~
 
 The input runs at one beat per cycle as long as no carrier receives more
-than 16 of any 32 consecutive accepted beats. Over longer windows the share
-of a carrier must also stay within its lane's rate, one beat in two in CDD
-and one in four in SFBC, or the lane's buffers fill and back-pressure the
-input. Any order is mapped correctly. Carriers sent one after another take
-about two cycles per beat in CDD.
+than 16 of any 32 consecutive accepted beats. A lane maps every symbol in
+1207 cycles (1200 REs and 7 cycles between symbols), whatever its data
+count and mode, so over windows longer than the lane's buffering (the
+12-beat input FIFO and the 128-beat layer buffer) a carrier may receive at
+most one symbol's beats per 1207 cycles, or the lane's buffers fill and
+back-pressure the input. A CDD symbol of 800 data REs sent at one beat in
+two, for example, arrives in 800 cycles and leaves about 135 beats waiting.
+Any order is mapped correctly.
 
 The lane's input FIFO holds ``LYR_CREDITS`` = 12 beats. The credit loop,
 from a send at the distributor through the two strip stages, the lane's
@@ -604,8 +607,8 @@ north edge, two rows above the lanes. Every scan port of the lanes must
 meet a buffer at the top, and without rows near the north edge these ports
 ran straight into the lanes. The band holds one buffer right below each of
 the 96 ports and the lanes' scan-enable drivers. Its height is set by the
-power grid, which needs one M8 strap of each net over it (two 1.6 um straps
-4.0 um apart), and not by its cells. Its rows span the die, so they are long
+power grid, which needs one M8 strap of each net over it, and not by its
+cells. Its rows span the die, so they are long
 enough for taps at the kit's distance. The channels, the side margins and
 the gaps between the lanes and the strip or band have no rows and carry a
 hard placement blockage, because rows there would be shorter than the tap
@@ -777,11 +780,16 @@ Two ports differ. ``scan_en`` is held at 0 by case analysis in functional
 mode at both levels, since it only switches in shift mode, where every
 clock runs at 10 ns. In the first placement of the top its tree, which
 reaches every flop across the die, arrived 600 ps late at 943 ps. The
-lane's ``scan_in`` pins come straight from top pins on the lane's north
-edge, with no rows there for a hold buffer, and the top's clock reaches
-them with 5% OCV on about 580 ps of latency. The lane therefore takes
-``scan_in`` with a minimum input delay of -100 ps and pads its own scan
-inputs for hold. The top's ``scan_in`` ports are held at 0 in functional
+lane's ``scan_in`` pins are fed from the top's north edge through one port
+buffer each, with little delay, and the top's clock reaches them with 5%
+OCV on about 580 ps of latency. The lane therefore takes ``scan_in`` with
+a minimum input delay of -100 ps and pads its own scan inputs for hold,
+where it has rows beside the pins.
+
+The ``scan_en`` trees are held constant by case analysis in both modes
+(0 in functional mode, 1 in shift), so no mode times them. Shift runs at
+10 ns and the trees took about 0.6 ns in the first placement of the top,
+but nothing checks that figure. This is an open item. The top's ``scan_in`` ports are held at 0 in functional
 mode, and the chain on ``apb_clk`` (port 51) is timed against that clock.
 
 Setup is checked at SS (0.63 V, 100 C) and hold at FF, and power is taken

@@ -15,7 +15,8 @@ a buffer on the way.
 
 The enable only switches in shift mode, which runs every clock at 10 ns. The
 functional constraints of both levels now hold ``scan_en`` at 0 by case
-analysis, as the sign-off modes do, and the shift constraints time its tree.
+analysis, as the sign-off modes do. The shift constraints hold it at 1, so
+its tree is timed in neither mode, which stays open.
 The second placement (top-place-2) met 943 ps with +121.6 ps and no failing
 endpoint.
 
@@ -35,5 +36,4 @@ endpoint.
      - 0
      - 0
 
-Hold was not timed at placement. The shift mode's own timing of the
-``scan_en`` tree waits for the clock tree.
+Hold was not timed at placement.
