@@ -202,7 +202,8 @@ pad, and the band buffer only delays the data further. The denser straps
 bring the lane's drop to 0.546% against 0.6% with a clean route. The
 assertions fired only before the reset had reached the registered reset that
 enabled them, which is not a fault of the design. The two faults below
-remain, and neither fix is yet in the specification or the constraints.
+remain. The fix of T1 is in the specification and the interface. T2 is
+open.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +240,7 @@ remain, and neither fix is yet in the specification or the constraints.
        checked. At the first top placement the tree reached the lane pins
        600.8 ps late for 943 ps, which leaves about 8.5 ns at 10 ns, but a
        tree of any delay would pass sign-off.
-     - In the shift constraints of both levels, replace the case analysis
-       on ``scan_en`` with an input delay, and give the lane's pin a budget
+     - Open. In the shift constraints of both levels, replace the case
+       analysis on ``scan_en`` with an input delay, and give the lane's pin a budget
        from the top's arrival, so that the tree is timed at 10 ns.
      - sign-off slack of both levels in mode ``shift``
