@@ -35,9 +35,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_m89_cut_pitch
 
 # lane grid
-# M8 straps cross each lane and land on its M7 supply pins.
+# M8 straps cross each lane and land on its M7 supply pins. The lowest strap
+# is VDD because the VDD bumps lie nearest the lanes' south edge and the VSS
+# bumps nearest their north edge.
 define_pdn_grid -name lane -macro -cells $top_lane_master -halo 0 -voltage_domains CORE
-add_pdn_stripe -grid lane -layer M8 -width $top_m8_width -pitch $top_m8_pitch -offset $top_m8_offset
+add_pdn_stripe -grid lane -layer M8 -width $top_m8_width -pitch $top_m8_pitch -offset $top_m8_lane_offset \
+  -starts_with POWER
 add_pdn_connect -grid lane -layers {M7 M8}
 add_pdn_connect -grid lane -layers {M8 M9} -cut_pitch $top_m89_cut_pitch
 

@@ -20,8 +20,8 @@ set top_aspect_limit 2.2
 set top_strip_to_lane_rows 2
 set top_north_margin 1.08
 # The north band holds the buffers of the lanes' scan ports. Its height is set
-# by the power grid, which needs one M8 strap of each net over it. Two 1.6 um
-# straps 4.0 um apart span 5.6 um, and 24 rows give 6.48 um.
+# by the power grid, which needs one M8 strap of each net over it. Two 2.0 um
+# straps 3.3 um apart span 5.3 um, and 24 rows give 6.48 um.
 set top_band_rows 24
 set top_lane_to_band_rows 2
 
@@ -49,11 +49,19 @@ set top_m6_offset 0.513
 set top_m7_width 0.544
 set top_m7_pitch 10.8
 set top_m7_offset 1.0
-set top_m8_width 1.6
-set top_m8_pitch 8.0
+# M8 and M9 straps are 2.0 um wide, the most the deck allows, and keep more
+# than the 1.0 um spacing it asks of wires that wide. The drop analysis joins
+# each lane's supply pins to the grid only at the middle and both ends of its
+# M7 straps, so the M7 between those points and the nearest M8 via carries
+# the lane's whole current. The lane offset puts the lane's lowest and highest
+# M8 straps within 0.5 um of its south and north ends, and its middle within
+# 1.1 um of a strap of each net.
+set top_m8_width 2.0
+set top_m8_pitch 6.6
 set top_m8_offset 1.0
-set top_m9_width 1.6
-set top_m9_pitch 8.0
+set top_m8_lane_offset 0.6
+set top_m9_width 2.0
+set top_m9_pitch 6.2
 set top_m9_offset 2.0
 set top_m67_cut_pitch 0.078
 set top_m89_cut_pitch 0.114
