@@ -130,3 +130,14 @@ Records of the runs marked with a name are in this folder.
      - 0
      - die 633.7 x 307.8
      - signoff_top.txt
+   * - top-route-2
+     - top
+     - 15d6cdf
+     - routed, filled, GDS; whole sign-off
+     - +40.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - top_ir.rst, signoff_top.txt
