@@ -23,3 +23,8 @@ top_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 1.2, fakeram7_128x64 = 0.7 }
+
+# outline at 52% utilization, fixed at RTL freeze: 95.148 x 275.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 26256

@@ -59,3 +59,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 3780
+
+# outline fixed at RTL freeze: 633.7 x 307.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 195100
