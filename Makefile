@@ -3,6 +3,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
 include flow/kit.mk
+include flow/kit_update.mk
 include tools/tools.mk
 
 .PHONY: all synth-lane synth-top eq-lane eq-top ci ci-model ci-function ci-lane ci-early FORCE
