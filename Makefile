@@ -115,6 +115,9 @@ include flow/top/top.mk
 include tools/sim.mk
 include flow/checks.mk
 
+# hand-off views
+include flow/handoff/handoff.mk
+
 # continuous integration
 # The model's self-test and its cases, the testbench at both levels, the
 # lane through placement with its floorplan check and equivalence, and the
