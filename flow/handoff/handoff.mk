@@ -90,3 +90,92 @@ handoff-sdc-fails: $(HANDOFF)/base/sdc/prm_lane_func.sdc
 	    > $(HANDOFF_LOGS)/broken/prm_lane_func.check.log 2>&1
 	grep -m 3 'slack differs' $(HANDOFF_LOGS)/broken/prm_lane_func.check.log
 	grep '^port paths: .* compared' $(HANDOFF_LOGS)/broken/prm_lane_func.check.log
+
+# copies of the layout's own files
+# $(1) design, $(2) file in the hand-off, $(3) source
+define handoff_copy_rules
+HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/$(2)
+
+$(HANDOFF_LOGS)/$(1)/$(2).inputs: FORCE
+	$$(call handoff_present,$(3),$(1))
+	$$(call stamp,$(3),copy)
+
+$(HANDOFF)/$(1)/$(2): $(HANDOFF_LOGS)/$(1)/$(2).inputs
+	mkdir -p $$(@D)
+	cp $(3) $$@
+endef
+
+# The kit has one extraction rule set, which serves every corner, so each
+# corner's SPEF of a level is the same extraction.
+$(foreach design,$(HANDOFF_DESIGNS),\
+  $(eval $(call handoff_copy_rules,$(design),gds/prm_lane.gds,$(HANDOFF_$(design)_lane)/final.gds))\
+  $(eval $(call handoff_copy_rules,$(design),gds/prm_top.gds,$(HANDOFF_$(design)_top)/final.gds))\
+  $(eval $(call handoff_copy_rules,$(design),lef/prm_lane.lef,$(HANDOFF_$(design)_lane)/prm_lane.lef))\
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_copy_rules,$(design),lib/prm_lane_$(corner).lib,$(HANDOFF_$(design)_lane)/prm_lane_$(corner).lib))\
+    $(foreach level,$(HANDOFF_LEVELS),\
+      $(eval $(call handoff_copy_rules,$(design),spef/prm_$(level)_$(corner).spef,$(HANDOFF_$(design)_$(level))/final.spef)))))
+
+# netlists without fill and tap cells
+# $(1) design, $(2) level
+define handoff_netlist_rules
+HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/verilog/prm_$(2).v
+
+$(HANDOFF_LOGS)/$(1)/verilog/prm_$(2).inputs: FORCE
+	$$(call handoff_present,$(HANDOFF_$(1)_$(2))/final.odb,$(1))
+	$$(call stamp,$(HANDOFF_$(1)_$(2))/final.odb flow/handoff/netlist.tcl flow/handoff/handoff.mk,$$(PNR))
+
+$(HANDOFF)/$(1)/verilog/prm_$(2).v: $(HANDOFF_LOGS)/$(1)/verilog/prm_$(2).inputs
+	$$(if $$(PNR),,$$(error PNR names no place-and-route command))
+	mkdir -p $$(@D)
+	HANDOFF_ODB=$(HANDOFF_$(1)_$(2))/final.odb HANDOFF_NETLIST=$$@ \
+	    $$(PNR) -exit flow/handoff/netlist.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)/verilog/prm_$(2).log
+endef
+
+$(foreach design,$(HANDOFF_DESIGNS),$(foreach level,$(HANDOFF_LEVELS),\
+  $(eval $(call handoff_netlist_rules,$(design),$(level)))))
+
+# the top's abstract and timing views, one corner a session
+# The abstract is written in the slow corner's session.
+# $(1) design, $(2) corner
+define handoff_top_view_rules
+HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/lib/prm_top_$(2).lib $(if $(filter SS,$(2)),$(HANDOFF)/$(1)/lef/prm_top.lef)
+
+$(HANDOFF_LOGS)/$(1)/lib/prm_top_$(2).inputs: $(HANDOFF)/$(1)/sdc/prm_top_func.sdc FORCE
+	$$(call handoff_present,$(HANDOFF_$(1)_top)/final.odb $(HANDOFF_$(1)_top)/final.spef \
+	    $(call handoff_libs,$(1),top,$(2)),$(1))
+	$$(call stamp,$(HANDOFF_$(1)_top)/final.odb $(HANDOFF_$(1)_top)/final.spef $(call handoff_libs,$(1),top,$(2)) \
+	    $(HANDOFF)/$(1)/sdc/prm_top_func.sdc flow/handoff/views.tcl flow/handoff/handoff.mk,$$(PNR))
+
+$(HANDOFF)/$(1)/lib/prm_top_$(2).lib $(if $(filter SS,$(2)),$(HANDOFF)/$(1)/lef/prm_top.lef) &: \
+    $(HANDOFF_LOGS)/$(1)/lib/prm_top_$(2).inputs
+	$$(if $$(PNR),,$$(error PNR names no place-and-route command))
+	mkdir -p $(HANDOFF)/$(1)/lib $(HANDOFF)/$(1)/lef $(HANDOFF_LOGS)/$(1)/lib
+	HANDOFF_VIEW_CORNER=$(2) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_ODB=$(HANDOFF_$(1)_top)/final.odb \
+	    HANDOFF_SPEF=$(HANDOFF_$(1)_top)/final.spef HANDOFF_VIEW_LIBS='$(strip $(call handoff_libs,$(1),top,$(2)))' \
+	    HANDOFF_VIEW_SDC=$(HANDOFF)/$(1)/sdc/prm_top_func.sdc HANDOFF_VIEW_LOG=$(HANDOFF_LOGS)/$(1)/lib \
+	    HANDOFF_LIB=$(HANDOFF)/$(1)/lib/prm_top_$(2).lib \
+	    HANDOFF_LEF=$(if $(filter SS,$(2)),$(HANDOFF)/$(1)/lef/prm_top.lef) \
+	    $$(PNR) -threads $(HANDOFF_THREADS) -exit flow/handoff/views.tcl 2>&1 \
+	    | tee $(HANDOFF_LOGS)/$(1)/lib/prm_top_$(2).log
+endef
+
+$(foreach design,$(HANDOFF_DESIGNS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_top_view_rules,$(design),$(corner)))))
+
+# manifest
+# $(1) design
+define handoff_manifest_rules
+$(HANDOFF)/$(1)/MANIFEST.txt: $(HANDOFF_FILES_$(1)) $(HANDOFF_SDC_$(1)) flow/handoff/manifest.py
+	python3 flow/handoff/manifest.py --folder $(HANDOFF)/$(1) --lane $(HANDOFF_$(1)_lane) \
+	    --top $(HANDOFF_$(1)_top) --corners $(HANDOFF_CORNERS) \
+	    --expect $(patsubst $(HANDOFF)/$(1)/%,%,$(HANDOFF_FILES_$(1)) $(HANDOFF_SDC_$(1)))
+endef
+
+$(foreach design,$(HANDOFF_DESIGNS),$(eval $(call handoff_manifest_rules,$(design))))
+
+.PHONY: handoff handoff-base handoff-eco
+
+handoff: handoff-base handoff-eco
+handoff-base: $(HANDOFF)/base/MANIFEST.txt
+handoff-eco: $(HANDOFF)/eco/MANIFEST.txt
