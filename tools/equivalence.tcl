@@ -35,7 +35,7 @@ exec $gatesyn ref --top $top {*}$ref_options --threads $threads \
 set handle [open $netlist]
 set text [read $handle]
 close $handle
-if {![regexp -indices "module $top\\((\[^)\]*)\\);" $text -> span]} {
+if {![regexp -indices "module $top\\s*\\((\[^)\]*)\\);" $text -> span]} {
     error "no module $top in $netlist"
 }
 set kept {}
