@@ -3,11 +3,6 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# shift mode
-# Scan shift holds scan_en high for the whole mode, so every chain is timed
-# through the scan inputs of its flops.
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -37,3 +32,10 @@ set_output_delay {*}$core_ref -min 0 [all_outputs]
 # 5% of about 580 ps of latency either way. The lane therefore holds its
 # scan inputs for 100 ps more than the other ports.
 set_input_delay {*}$core_ref -min -100 [get_ports scan_in*]
+
+# scan enable
+# scan_en is timed as data in shift mode, to every scan flop and clock gate.
+# The top's tree delivers it to the lane pins between 0 and 2000 ps after the
+# mean register arrival, with margin on the arrivals measured at the top.
+set_input_delay {*}$core_ref -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_ref -min 0 [get_ports scan_en]

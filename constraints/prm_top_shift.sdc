@@ -8,11 +8,6 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 
-# shift mode
-# Scan shift holds scan_en high for the whole mode, so every chain is timed
-# through the scan inputs of its flops.
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -85,3 +80,19 @@ set_input_delay {*}$apb_ref -max 425 $apb_scan_in
 set_input_delay {*}$apb_ref -min 0 $apb_scan_in
 set_output_delay {*}$apb_ref -max 380 $apb_scan_out
 set_output_delay {*}$apb_ref -min 0 $apb_scan_out
+
+# scan enable
+# scan_en is timed as data in shift mode, to every scan flop and clock gate
+# of the top and the lanes, so its tree is held to the same limits as the
+# chains. It takes a budget against each clock, because chain 51 shifts on
+# apb_clk.
+set_input_delay {*}$core_ref -max 200 [get_ports scan_en]
+set_input_delay {*}$core_ref -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_ref -max 200 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_ref -min 0 -add_delay [get_ports scan_en]
+# Each budget times the flops of its own clock. Between the clocks the
+# crossing bound would otherwise take scan_en for a synchronized signal.
+# scan_en budget against the other clock, not a crossing
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+# scan_en budget against the other clock, not a crossing
+set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

@@ -13,7 +13,7 @@ source $::env(LANE_RC)
 set_wire_rc -clock -layer $lane_clock_rc_layer
 set_dont_use $::env(LANE_DONT_USE)
 set_routing_layers -signal $lane_signal_layers -clock $lane_clock_layers
-read_sdc $::env(LANE_FUNC_SDC)
+read_lane_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -107,7 +107,7 @@ foreach iterm $sram_clock_pins {
 # constraints with the built tree
 # The port budgets count from the mean register arrival, so the SDC is read
 # again now that there is one.
-read_sdc $::env(LANE_FUNC_SDC)
+read_lane_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach iterm $sram_clock_pins {

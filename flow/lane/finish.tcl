@@ -91,10 +91,7 @@ write_def $::env(LANE_BUILD)/final.def
 # Extraction drops the router's patches from the session's database, so it
 # runs only after the database and the DEF are written.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(LANE_FUNC_SDC)
-read_sdc -mode shift $::env(LANE_SHIFT_SDC)
-define_scene shift_SS -mode shift -liberty $::env(LANE_SLOW_LIBS)
-define_scene shift_FF -mode shift -liberty $::env(LANE_FAST_LIBS)
+read_lane_constraints
 extract_parasitics -ext_model_file $::env(LANE_RCX)
 write_spef $::env(LANE_BUILD)/final.spef
 read_spef $::env(LANE_BUILD)/final.spef

@@ -72,7 +72,7 @@ $(LANE_PD)/place.odb $(LANE_PD)/place.def &: $(LANE_PD)/place.inputs
 # clock tree, repair at both corners
 $(LANE_PD)/cts.inputs: $(LANE_PD)/place.odb FORCE
 	$(call stamp,$(LANE_SCRIPTS) flow/lane/cts.tcl $(LANE_KIT_FILES) $(LANE_FAST_LIBS) \
-	    $(LANE_FUNC_SDC) $<,$(LANE_WORDS))
+	    $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) $<,$(LANE_WORDS))
 
 $(LANE_PD)/cts.odb: $(LANE_PD)/cts.inputs
 	$(call lane_stage,cts)
@@ -80,7 +80,7 @@ $(LANE_PD)/cts.odb: $(LANE_PD)/cts.inputs
 # global route, repair, detailed route
 $(LANE_PD)/route.inputs: $(LANE_PD)/cts.odb FORCE
 	$(call stamp,$(LANE_SCRIPTS) flow/lane/route.tcl $(LANE_KIT_FILES) $(LANE_FAST_LIBS) \
-	    $(LANE_RCX) $(LANE_FUNC_SDC) $<,$(LANE_WORDS))
+	    $(LANE_RCX) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) $<,$(LANE_WORDS))
 
 $(LANE_PD)/route.odb $(LANE_PD)/route.spef &: $(LANE_PD)/route.inputs
 	$(call lane_stage,route)
@@ -88,7 +88,7 @@ $(LANE_PD)/route.odb $(LANE_PD)/route.spef &: $(LANE_PD)/route.inputs
 # repair on extracted wires, incremental route
 $(LANE_PD)/eco.inputs: $(LANE_PD)/route.odb $(LANE_PD)/route.spef FORCE
 	$(call stamp,$(LANE_SCRIPTS) flow/lane/eco.tcl $(LANE_KIT_FILES) $(LANE_FAST_LIBS) \
-	    $(LANE_FUNC_SDC) $(LANE_PD)/route.odb $(LANE_PD)/route.spef,$(LANE_WORDS))
+	    $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) $(LANE_PD)/route.odb $(LANE_PD)/route.spef,$(LANE_WORDS))
 
 $(LANE_PD)/eco.odb: $(LANE_PD)/eco.inputs
 	$(call lane_stage,eco)

@@ -14,7 +14,7 @@ set_wire_rc -clock -layer $lane_clock_rc_layer
 set_dont_use $::env(LANE_DONT_USE)
 set_routing_layers -signal $lane_signal_layers -clock $lane_clock_layers
 set ::clock_tree_built 1
-read_sdc $::env(LANE_FUNC_SDC)
+read_lane_constraints
 set_propagated_clock [all_clocks]
 
 # global route

@@ -88,3 +88,16 @@ set lane_eco_hold_margin 6
 # fill
 set lane_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# constraints of both modes
+# Functional constraints serve the scenes SS and FF and the shift ones the
+# scenes shift_SS and shift_FF, so every repair also sees the scan enable
+# tree, which shift mode times as data.
+proc read_lane_constraints {} {
+  read_sdc -mode func $::env(LANE_FUNC_SDC)
+  read_sdc -mode shift $::env(LANE_SHIFT_SDC)
+  if {"shift_SS" ni [lmap scene [sta::scenes] {$scene name}]} {
+    define_scene shift_SS -mode shift -liberty $::env(LANE_SLOW_LIBS)
+    define_scene shift_FF -mode shift -liberty $::env(LANE_FAST_LIBS)
+  }
+}

@@ -11,7 +11,8 @@ foreach lib $::env(LANE_VIEW_LIBS) {
 
 # view constraints
 # The functional SDC without set_driving_cell, whose slow buffer would count
-# into every arc of the view.
+# into every arc of the view, and without the case analysis on scan_en, so
+# that the view carries the scan_en arcs that the top times in shift mode.
 set view_sdc $::env(LANE_BUILD)/prm_lane_view_$corner.sdc
 set source [open $::env(LANE_FUNC_SDC)]
 set text [read $source]
@@ -19,6 +20,11 @@ close $source
 set kept [regsub -all -line {^\s*set_driving_cell\M.*$} $text {}]
 if {$kept eq $text} {
   error "views: the functional SDC has no set_driving_cell line to leave out"
+}
+set text $kept
+set kept [regsub -all -line {^\s*set_case_analysis\s+0\s+\[get_ports scan_en\]\s*$} $text {}]
+if {$kept eq $text} {
+  error "views: the functional SDC holds no case analysis on scan_en to leave out"
 }
 set target [open $view_sdc w]
 puts -nonewline $target $kept

@@ -41,15 +41,13 @@ proc report_scenes {scenes} {
 }
 
 # repair of slew, load and fanout
-# Both modes hold scan_en constant, and the timer then takes the nets of its
-# tree as ideal, so no repair sees their slews, while sign-off times them as
-# if they switched. The repair therefore runs with the case analysis lifted,
-# and both modes read their constraints again after it.
+# Functional mode holds scan_en constant, and the timer then takes the nets
+# of its tree as ideal. Shift mode times them, but the repair runs with the
+# functional case analysis lifted as well, and both modes read their
+# constraints again after it.
 proc repair_electrical {} {
-  foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports $::top_scan_enable]
-  }
+  set_mode func
+  unset_case_analysis [get_ports $::top_scan_enable]
   repair_design -slew_margin $::top_slew_margin -cap_margin $::top_cap_margin
   read_constraints
 }

@@ -102,7 +102,10 @@ set top_clock_rc_layer M5
 set top_clock_trunk_cell BUFx16f_ASAP7_75t_R
 set top_clock_trunk_step 115
 set top_clock_max_sink_slew 60
-set top_hold_margin 10
+# Hold is repaired with 20 ps in hand and kept at 15 ps after extraction,
+# so that the flat reading with the lanes' netlists, a few ps off the
+# hierarchical one, still passes at the ports and between registers.
+set top_hold_margin 20
 # Sign-off extracts up to 7% more slew on long scan enable nets than the
 # router's estimate, so repairs keep 15% of each limit in hand.
 set top_slew_margin 15
@@ -112,7 +115,7 @@ set top_cap_margin 10
 set top_lane_enable_cell BUFx16f_ASAP7_75t_R
 
 # eco
-set top_eco_hold_margin 5
+set top_eco_hold_margin 15
 
 # fill
 set top_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
