@@ -6,7 +6,7 @@ include flow/kit.mk
 include flow/kit_update.mk
 include tools/tools.mk
 
-.PHONY: all synth-lane synth-top eq-lane eq-top ci ci-model ci-function ci-lane ci-early FORCE
+.PHONY: all synth-lane synth-top eq-lane eq-lane-placed eq-top ci ci-model ci-function ci-lane ci-early FORCE
 .PHONY: signoff signoff-lane signoff-top signoff-checks
 
 all: synth-lane synth-top eq-lane eq-top
@@ -74,6 +74,25 @@ $(LANE_EQ)/passed: $(LANE_EQ)/inputs
 	$(call check_equivalence,prm_lane,$(LANE_SYNTH)/prm_lane.v,$(LANE_SYNTH)/stages,$(LANE_EQ),$(LANE_RTL),core_clk,)
 	touch $@
 
+# placed lane equivalence
+# The last netlist of the CI flow, with its scan flops, port buffers and
+# repairs, against the RTL at scan_en = 0.
+LANE_PLACED_EQ = $(LANE_PD)/eq
+
+eq-lane-placed: $(LANE_PLACED_EQ)/passed
+
+$(LANE_PD)/place.v: $(LANE_PD)/place.odb scripts/scan_shift.tcl
+	SCAN_DB=$< SCAN_NETLIST=$@ $(PNR) -exit scripts/scan_shift.tcl 2>&1 | tee $(LANE_PD)/place_netlist.log
+	test -s $@
+
+$(LANE_PLACED_EQ)/inputs: $(LANE_PD)/place.v FORCE
+	$(call stamp,$(LANE_PD)/place.v $(LANE_SYNTH)/stages $(LANE_RTL) $(EQUIV_TOOL_FILES),$(EQUIV_TOOL_VERSION))
+
+$(LANE_PLACED_EQ)/passed: $(LANE_PLACED_EQ)/inputs
+	rm -f $@
+	$(call check_equivalence,prm_lane,$(LANE_PD)/place.v,$(LANE_SYNTH)/stages,$(LANE_PLACED_EQ),$(LANE_RTL),core_clk,)
+	touch $@
+
 # top synthesis, with the hardened lanes as black boxes
 TOP_RTL := $(call design_files,designs/prm_top.json)
 TOP_SDC = constraints/prm_top_func.sdc
@@ -138,7 +157,7 @@ ci-function:
 	$(SIGNOFF) run signoff/prm_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/top_function
 	$(SIGNOFF) run signoff/prm_lane.toml --only $(CI_CHECKS) --out $(CI_OUT)/lane_function
 
-ci-lane: eq-lane lane-check lane-check-fails
+ci-lane: eq-lane eq-lane-placed lane-check lane-check-fails
 
 ci-early: lane-place synth-top
 	$(SIGNOFF) run signoff/prm_lane.toml --early $(LANE_PD)/place.def --out $(CI_OUT)/lane_early
