@@ -115,19 +115,22 @@ check-util-fails: build/lane/final.odb scripts/utilization.tcl
 	! UTIL_DB=$< UTIL_TARGET=60 UTIL_WINDOW=1 $(PNR) -exit scripts/utilization.tcl
 
 # flat timing of the top with the six routed lanes, from the netlists and
-# parasitics that the sign-off runs of both levels write
+# parasitics that the sign-off runs of both levels write, against the top's
+# stand-alone constraints of the hand-off
 FLAT_LANE_OUT ?= build/signoff/prm_lane-base
 FLAT_TOP_OUT ?= build/signoff/prm_top-base
+FLAT_SDC_DIR ?= build/handoff/base/sdc
 FLAT_RUNS = func.SS func.FF shift.SS shift.FF
 
 .PHONY: check-flat check-flat-fails
 
 check-flat: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).passed)
 
-$(CHECKS)/flat/%.passed: scripts/flat_timing.tcl FORCE
+$(CHECKS)/flat/%.passed: scripts/flat_timing.tcl $(FLAT_SDC_DIR)/prm_top_func.sdc $(FLAT_SDC_DIR)/prm_top_shift.sdc FORCE
 	mkdir -p $(@D)
 	rm -f $@
 	FLAT_MODE=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
+	    FLAT_SDC=$(FLAT_SDC_DIR)/prm_top_$(word 1,$(subst ., ,$*)).sdc \
 	    FLAT_LIBS="$(KIT_LIBS_$(word 2,$(subst ., ,$*))) $(KIT_SRAM_LIBS)" \
 	    FLAT_LANE_NETLIST=$(FLAT_LANE_OUT)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v \
 	    FLAT_LANE_SPEF=$(FLAT_LANE_OUT)/parasitics/$(word 2,$(subst ., ,$*)).spef \
@@ -136,13 +139,19 @@ $(CHECKS)/flat/%.passed: scripts/flat_timing.tcl FORCE
 	grep -q '^flat timing: passed' $(CHECKS)/flat/$*.log
 	touch $@
 
-# The check must fail when it asks for more slack than the layout has.
-check-flat-fails: scripts/flat_timing.tcl
+# The check must fail on constraints whose grid outputs must hold 300 ps
+# past the reference edge, a port miss with every register path clean.
+check-flat-fails: scripts/flat_timing.tcl $(FLAT_SDC_DIR)/prm_top_func.sdc
 	mkdir -p $(CHECKS)/flat
-	! FLAT_MODE=func FLAT_CORNER=SS FLAT_FLOOR_PS=200 FLAT_LIBS="$(KIT_LIBS_SS) $(KIT_SRAM_LIBS)" \
+	sed -E '/^set_output_delay .* -min .*m[0-9]_axis_/s/^set_output_delay [0-9.]+/set_output_delay -300.0/' \
+	    $(FLAT_SDC_DIR)/prm_top_func.sdc > $(CHECKS)/flat/late_hold.sdc
+	! cmp -s $(FLAT_SDC_DIR)/prm_top_func.sdc $(CHECKS)/flat/late_hold.sdc
+	! FLAT_MODE=func FLAT_CORNER=FF FLAT_SDC=$(CHECKS)/flat/late_hold.sdc \
+	    FLAT_LIBS="$(KIT_LIBS_FF) $(KIT_SRAM_LIBS)" \
 	    FLAT_LANE_NETLIST=$(FLAT_LANE_OUT)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v \
-	    FLAT_LANE_SPEF=$(FLAT_LANE_OUT)/parasitics/SS.spef FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/SS.spef \
+	    FLAT_LANE_SPEF=$(FLAT_LANE_OUT)/parasitics/FF.spef FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/FF.spef \
 	    $(PNR) -threads 4 -exit scripts/flat_timing.tcl > $(CHECKS)/flat/fails.log 2>&1
+	grep -q '^flat func FF outputs: hold -' $(CHECKS)/flat/fails.log
 	grep -q '^flat timing: FAIL' $(CHECKS)/flat/fails.log
 
 # grid read to output pins, inside lane 0

@@ -18,10 +18,10 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 read_spef $::env(FLAT_TOP_SPEF)
 
-# the top's constraints, after the clock tree
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-read_sdc constraints/prm_top_$mode.sdc
+# the top's stand-alone constraints
+# They name the reference pins of the port budgets, so the ports are timed
+# against the same registers as at the top's own sign-off.
+read_sdc $::env(FLAT_SDC)
 
 # The SRAMs sit inside the lanes, which the top's constraints see as macros,
 # so their typical-only views get the lanes' 10% derate here.
@@ -31,29 +31,42 @@ set_timing_derate -late -cell_delay 1.10 $srams
 set_propagated_clock [all_clocks]
 
 # results
-# Port budgets count from the mean arrival at each level's own registers,
-# which sign-off judges level by level. Flat, the mean takes in the lanes'
-# registers too, so only paths between registers are judged here.
+# Paths between registers, from the inputs and to the outputs, each group
+# judged at both checks.
 set registers [all_registers]
-proc worst {registers delay} {
+set groups [list \
+  registers [list -from $registers -to $registers] \
+  inputs [list -from [all_inputs] -to $registers] \
+  outputs [list -from $registers -to [all_outputs]]]
+proc worst {selection delay} {
   set slack 1e30
-  foreach path [find_timing_paths -from $registers -to $registers -path_delay $delay \
-      -group_path_count 1] {
+  foreach path [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1] {
     set slack [expr {min($slack, [$path slack])}]
   }
   return [expr {$slack * 1e12}]
 }
-set setup [worst $registers max]
-set hold [worst $registers min]
-report_checks -from $registers -to $registers -path_delay max -group_path_count 5 -format end
-report_checks -from $registers -to $registers -path_delay min -group_path_count 5 -format end
-report_checks -from $registers -to $registers -path_delay max
-report_checks -from $registers -to $registers -path_delay min
-report_checks -path_delay min -group_path_count 5 -format end
-puts [format "flat %s %s, register to register: setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
 
 set floor [expr {[info exists ::env(FLAT_FLOOR_PS)] ? $::env(FLAT_FLOOR_PS) : 0.0}]
-if {$setup < $floor || $hold < $floor} {
+set failed 0
+foreach {group selection} $groups {
+  foreach delay {max min} {
+    report_checks {*}$selection -path_delay $delay -group_path_count 5 -format end
+    set slack [worst $selection $delay]
+    if {$slack >= 1e29} {
+      puts "flat $mode $corner $group: no $delay path found"
+      set failed 1
+      continue
+    }
+    puts [format "flat %s %s %s: %s %.1f ps" $mode $corner $group \
+      [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
+    if {$slack < $floor} {
+      report_checks {*}$selection -path_delay $delay
+      set failed 1
+    }
+  }
+}
+
+if {$failed} {
   puts "flat timing: FAIL"
   exit 1
 }
