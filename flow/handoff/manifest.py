@@ -44,6 +44,20 @@ for level in ("lane", "top"):
     else:
         extraction.append(f"The {level}'s SPEF files differ between corners.")
 
+# timing arcs on scan_en in each Liberty view
+arcs = []
+for path in files:
+    if not path.startswith("lib/"):
+        continue
+    with open(os.path.join(arguments.folder, path)) as view:
+        text = view.read()
+    start = text.find('pin("scan_en")')
+    if start < 0:
+        sys.exit(f"manifest: {path} has no scan_en pin")
+    end = text.find("pin(", start + 1)
+    found = "has timing arcs" if "timing()" in text[start:end] else "has no timing arc"
+    arcs.append(f"{path} {found} on scan_en.")
+
 notes = [
     f"Lane from {arguments.lane}, top from {arguments.top}.",
     "The top's GDS contains the lane's layout at each of its six instances.",
@@ -54,6 +68,7 @@ notes = [
     "The top's Liberty views are written one corner a session from its functional SDC, without",
     "set_driving_cell and without the case analysis on the scan ports. The model leaves out the",
     "exceptions with -to or -through, so the crossings between core_clk and apb_clk may be too tight.",
+    *arcs,
     "The SRAM views are typical only, so every delay through an SRAM at SS and FF is an estimate.",
 ]
 
