@@ -1,14 +1,9 @@
-include = "signoff/prm_lane.limits.toml"
+include = ["signoff/prm_lane.limits.toml", "signoff/prm_lane.$variant.toml"]
 name = "prm_lane-$variant"
 design = "designs/prm_lane.json"
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/synth/prm_lane.v"
-def = "build/lane/final.def"
-gds = "build/lane/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,14 +1,9 @@
-include = ["signoff/prm_top.limits.toml", "signoff/prm_top.power.toml"]
+include = ["signoff/prm_top.limits.toml", "signoff/prm_top.power.toml", "signoff/prm_top.$variant.toml"]
 name = "prm_top-$variant"
 design = "designs/prm_top.json"
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/synth_top/prm_top.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
@@ -60,12 +55,6 @@ model = ["tb/models/fakeram7_128x64.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "prm_lane"
-lef = "build/lane/prm_lane.lef"
-gds = "build/lane/final.gds"
-lib = { slow = "build/lane/prm_lane_SS.lib", typical = "build/lane/prm_lane_TT.lib", fast = "build/lane/prm_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
