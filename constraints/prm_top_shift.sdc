@@ -90,9 +90,8 @@ set_input_delay {*}$core_ref -max 200 [get_ports scan_en]
 set_input_delay {*}$core_ref -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_ref -max 200 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_ref -min 0 -add_delay [get_ports scan_en]
-# Each budget times the flops of its own clock. Between the clocks the
-# crossing bound would otherwise take scan_en for a synchronized signal.
-# scan_en budget against the other clock, not a crossing
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
-# scan_en budget against the other clock, not a crossing
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# Toward the other clock's flops the crossing bound of one core period would
+# take scan_en for a synchronized signal, so every scan_en path is bounded by
+# one shift period instead. Hold stays with each clock's own budget.
+# scan_en bounded by one shift period, not a crossing
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
