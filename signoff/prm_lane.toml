@@ -18,6 +18,15 @@ sdc = ["constraints/prm_lane_shift.sdc"]
 # the 47 ps allowed between the two levels' clock means
 # scan inputs: padded 100 ps for hold, and held low by the top in
 # functional mode, where their late budget is 300 ps
+# scan_en: timed in shift mode with the arrival that the top's tree gives
+# at the lane pins, derived in the specification's constraints
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
