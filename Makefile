@@ -169,11 +169,13 @@ ci-early: lane-place synth-top
 signoff:
 	$(MAKE) -k signoff-lane signoff-top signoff-checks
 
+SIGNOFF_RECORD ?= --record
+
 signoff-lane: lane lane-check
-	$(SIGNOFF) run signoff/prm_lane.toml
+	$(SIGNOFF) run signoff/prm_lane.toml $(SIGNOFF_RECORD)
 
 signoff-top: top-gds top-check
-	$(SIGNOFF) run signoff/prm_top.toml
+	$(SIGNOFF) run signoff/prm_top.toml $(SIGNOFF_RECORD)
 
 signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane check-read-latency check-flat check-vt-final
 
