@@ -197,8 +197,8 @@ Levels and names
      - ``ROT_COEF_W``, ``LYR_CREDITS``, class codes, ``sym_record_t``
    * - sizing parameter
      - ``ROT_COEF_W``
-     - rotator coefficient width, 16 bits, the width of 12 to 16 whose lane
-       comes nearest 24,000 cells with clock gating (22,749 cells)
+     - rotator coefficient width, 16 bits, the top of its range of 12 to
+       16, at which the lane synthesizes to 22,749 cells with clock gating
    * - lane port groups
      - ``lyr_``, ``sym_``, ``rsv_``, ``grd_``, ``scan_``
      - layer beats, start records, reserved classes, grid read stream, scan
@@ -566,14 +566,14 @@ for it.
      - 8427
    * - 2 layer-buffer macros, 16.72 x 21.60
      - 722
-   * - 24,000 cells with scan (estimate)
-     - 3400
+   * - 22,749 cells at ``ROT_COEF_W`` = 16, synthesized (measured)
+     - 3393
    * - clock tree, setup repair and hold buffers, 25% (estimate)
      - 850
    * - taps (estimate)
      - 100
    * - total
-     - 13,499
+     - 13,492
 
 The allowance is 25% because each of the 1034 SRAM data, address and
 control inputs needs about 50 ps of hold repair. Utilization counts all
@@ -673,6 +673,93 @@ At about 1 W/mm2 the lane is expected near 0.3% and the top near 0.8%
 1.2 mW for each 256x64 macro and 0.7 mW for each 128x64 macro, which is
 15.8 mW of macros per lane.
 
+Drop along the lane supply straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane takes its supply on nine M7 straps per net, and every M8 strap of
+the same net that crosses the lane lands on each of them with a via array,
+42 crossings per strap at a pitch of 6.6 um. The lane's static analysis
+holds its M7 straps at the supply, and the top's analysis draws each lane's
+current only at the middle and both ends of every M7 strap. The drop along a
+strap between its crossings is therefore counted at neither level, and it is
+derived here and added to the top's share.
+
+A lane draws 62.94 mW, which is 89.9 mA per rail at the 0.7 V that the
+static analysis uses, or 9.99 mA per strap on average. Spread evenly along
+the strap this is a load of 36.2 uA/um. A segment between two crossings is
+fed at both ends and drops I R / 8 at its middle. The strap end beyond the
+last crossing is fed from one side and drops I R / 2 at its tip. The M7
+sheet resistance of the kit's RC rules is 0.401 ohm per square, the same
+value that the static analysis uses, which is 0.737 ohm/um on a 0.544 um
+strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Value
+   * - lane power at the workload's activity
+     - 62.94 mW
+   * - supply of the static analysis
+     - 0.7 V
+   * - M7 straps per net, width, length
+     - 9, 0.544 um, 275.94 um
+   * - M7 sheet resistance
+     - 0.401 ohm per square
+   * - M8 crossings per strap and net, pitch
+     - 42, 6.6 um
+   * - VDD crossings from the lane's south edge
+     - 0.6 to 271.2 um
+   * - VSS crossings from the lane's south edge
+     - 3.9 to 274.5 um
+
+The lane's real load is not even. It enters each strap at one M6 via per
+M6 strap of the net, every 5.4 um, and the straps over the SRAM columns at
+the lane's east and west edges carry up to 31.1 mA (VDD) and 28.0 mA (VSS),
+against 1.8 mA over the logic. The second case below takes the via currents
+of the lane's own static analysis as point loads and solves every strap
+between its real crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - VDD
+     - VSS
+   * - even load, mean strap, between crossings
+     - 0.145 mV (0.021%)
+     - 0.145 mV (0.021%)
+   * - even load, mean strap, strap end (4.74 um VDD, 3.90 um VSS)
+     - 0.300 mV (0.043%)
+     - 0.203 mV (0.029%)
+   * - lane's via currents, worst strap
+     - 1.18 mV (0.168%)
+     - 1.73 mV (0.247%)
+   * - top sign-off (top-route-2)
+     - 4.55 mV (0.650%)
+     - 6.75 mV (0.964%)
+   * - top sign-off plus worst strap
+     - 0.818%
+     - 1.211%
+
+The worst VDD point is a 0.98 mA via load 3.47 um from the south edge of the
+westmost VDD strap, between the crossings at 0.6 and 7.2 um. The worst VSS
+point is the 3.9 um of the eastmost VSS strap south of its first crossing,
+under layer buffer 1. Both lie on the SRAM columns, where the drop is about
+eight times the figure for an evenly loaded mean strap.
+
+The strap drop is about a quarter of the top's measured drop on each rail.
+Added to it, the top stays within its 1.4%, by 0.58% (4.1 mV) on VDD and by
+0.19% (1.3 mV) on VSS, so the top grid is kept as built. The sum is on the
+safe side, because the measured figure already includes the lane's whole
+current flowing through the short lengths of M7 between the three points
+where the analysis draws it and their nearest vias. With the lane's own drop
+the total is 1.36% on VDD and 1.69% on VSS, within the 2% per rail.
+
+Note that the top's analysis shares each lane's current among its attach
+points and not by the lane's load map, so the M8 and M9 drop under the SRAM
+columns has not been recomputed with the uneven load.
+
 Clocks and scan
 ---------------
 
@@ -745,12 +832,24 @@ Constraints
    * - port drive and load
      - ``BUFx2_ASAP7_75t_L``, 4 fF
      - same
-   * - ``scan_en``
+   * - top ``scan_en``
      - case analysis 0
-     - case analysis 1
-   * - ``scan_in``, ``scan_out``
-     - not timed, because the chains are used only in shift
-     - 5 ns max, 0 min
+     - 200 ps max, 0 min, against ``core_clk`` and against ``apb_clk``
+   * - top ``scan_in``
+     - case analysis 0
+     - 425 ps max, 0 min
+   * - top ``scan_out``
+     - 380 ps max, 0 min
+     - same
+   * - lane ``scan_en``
+     - case analysis 0
+     - 2000 ps max, 0 min
+   * - lane ``scan_in``
+     - 300 ps max, -100 ps min
+     - 480 ps max, -100 ps min
+   * - other lane ports, ``scan_out`` included
+     - 480 ps max, 0 min
+     - same
    * - crossings between ``core_clk`` and ``apb_clk``
      - max delay 943 ps without clock latency, hold false path
      - same
@@ -758,13 +857,30 @@ Constraints
      - max delay 943 ps to their synchronizers
      - same
 
-Port delays count from the mean clock arrival at the port registers. The
-crossings are two-stage synchronizers and buses held still under a
-handshake. Their hold check is void because the receiving side samples a
-bus only after a synchronized request or acknowledge, and 943 ps bounds
-the skew among the bits of a bus to well under the two periods of that
-synchronizer. The reset inputs assert asynchronously and are released through
-their synchronizers, so only a bound on their delay is needed.
+The top's scan ports of chain 51 are timed against ``apb_clk`` and the
+others against ``core_clk``.
+
+Port timing reference
+~~~~~~~~~~~~~~~~~~~~~
+
+Port delays at each level count from the clock arrival at one register of
+that level, the one whose arrival is nearest the mean of the level's own
+registers at every corner. At the top the lanes and the SRAMs are left out
+of the mean, because every top port is registered in the top and no port
+path reaches a lane's register. The hand-off SDC of the top names that
+register's clock pin, so that the chip's integrator times the ports against
+it, and flat timing of the top with the lanes' netlists reads the same
+SDC. Flat and hierarchical readings of the top's ports then differ only by
+the lanes' timing views against their netlists.
+
+Taking the lanes' registers into the mean moves the reference, because the
+lanes' trees end later than the strip's. On the top of run top-route-2 this
+read -4.3 ps of output hold at FF where the hierarchical reading gave
++49.7 ps, a spread of 54 ps that comes from the choice of reference and
+not from the port paths, and it is not the reference of the hand-off.
+
+Lane ports
+~~~~~~~~~~
 
 Every lane port is registered on both sides of the boundary, so each path
 between the levels runs from a register in one to a register in the other
@@ -776,26 +892,46 @@ its own mean. The remaining 866 ps are split evenly, so each level has
 from the mean arrival of its registers, with 0 ps minimum. Each registered
 hop is about 150 ps (estimate), so both sides keep a similar margin.
 
-Two ports differ. ``scan_en`` is held at 0 by case analysis in functional
-mode at both levels, since it only switches in shift mode, where every
-clock runs at 10 ns. In the first placement of the top its tree, which
-reaches every flop across the die, arrived 600 ps late at 943 ps. The
-lane's ``scan_in`` pins are fed from the top's north edge through one port
-buffer each, with little delay, and the top's clock reaches them with 5%
-OCV on about 580 ps of latency. The lane therefore takes ``scan_in`` with
+The lane's ``scan_in`` pins are fed from the top's north edge through one
+port buffer each, with little delay, and the top's clock reaches them with
+5% OCV on about 580 ps of latency. The lane therefore takes ``scan_in`` with
 a minimum input delay of -100 ps and pads its own scan inputs for hold,
-where it has rows beside the pins.
+where it has rows beside the pins. The top ties the scan inputs low in
+functional mode, so their late budget of 300 ps there only keeps them timed.
 
-The ``scan_en`` trees are held constant by case analysis in both modes
-(0 in functional mode, 1 in shift), so no mode times them. Shift runs at
-10 ns and the trees took about 0.6 ns in the first placement of the top,
-but nothing checks that figure. This is an open item. The top's ``scan_in`` ports are held at 0 in functional
-mode, and the chain on ``apb_clk`` (port 51) is timed against that clock.
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` is held at 0 by case analysis in functional mode at both
+levels. In shift mode it is timed as data from its pin to the SE pin of
+every scan flip-flop and every clock gate, setup at SS and hold at FF, at
+10 ns. The top gives it 200 ps against each clock, because the flops of
+chain 51 shift on ``apb_clk``. Every path from the pin is bounded by one
+shift period (10 ns, without clock latency) in place of the crossing bound
+of one core period, which would otherwise apply from one clock's budget to
+the other clock's flops. Hold is checked against each clock's own budget.
+
+The lane's budget comes from the top's arrival at the lane pins. On the top
+of run top-route-2, ``scan_en`` reached the six lane pins between 159 and
+1552 ps after the top's reference arrival at SS (late), and from 87 ps at FF
+(early, lane 0, whose branch leaves the tree nearest the west edge). The
+lane takes 0 to 2000 ps, which keeps 87 ps early and 448 ps late for the
+rebuilt top.
+
+Corners and OCV
+~~~~~~~~~~~~~~~
 
 Setup is checked at SS (0.63 V, 100 C) and hold at FF, and power is taken
 at TT. OCV is 5% on cells and nets and 10% on the SRAMs, whose views are
 typical only, so every figure on an SRAM path is an estimate. SLVT cells
 are held to 28% of the cells of each level, and LVT is not limited.
+
+The crossings are two-stage synchronizers and buses held still under a
+handshake. Their hold check is void because the receiving side samples a
+bus only after a synchronized request or acknowledge, and 943 ps bounds
+the skew among the bits of a bus to well under the two periods of that
+synchronizer. The reset inputs assert asynchronously and are released
+through their synchronizers, so only a bound on their delay is needed.
 
 Kit-update ECO
 --------------
