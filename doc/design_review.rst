@@ -194,7 +194,7 @@ width of 16 the rotator keeps 18 bits before the gain, so a full-scale RE
 turned by 45 degrees (46,341) does not wrap. The fixed outline of 1762 sites
 measures 51.9% on the routed lane, its 311 south pins fit the 61.7 um
 between the macro columns at one pin in four M5 tracks, and the top comes to
-633.7 by 307.8 um (2.06 to 1) with channels of 10.44 um. The band's 6.48 um
+633.7 by 307.8 um (2.06 to 1) with channels of 10.26 um. The band's 6.48 um
 covers the 5.3 um that one M8 strap of each net spans, and its rows run the
 full width of the die, so they take taps. The lane's clock spread at its
 scan inputs is 29 ps each way (5% of about 580 ps), well inside the 100 ps

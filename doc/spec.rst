@@ -616,7 +616,7 @@ rule allows.
 
 The plan gave a width of 6 x 94 + 5 x 10 = 614 um with side margins of
 about 5.5 um and a die of about 625 um by 300 um. With the lane fixed at
-95.148 um, channels of 10.44 um and the north band, the die is 633.7 um by
+95.148 um, channels of 10.26 um and the north band, the die is 633.7 um by
 307.8 um, 2.06 to 1.
 
 .. list-table::

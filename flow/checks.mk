@@ -174,3 +174,25 @@ check-read-latency-fails:
 check-vt-final:
 	$(TCLSH) scripts/vt_share.tcl $(FLAT_LANE_OUT)/layout/final.v -slvt_limit $(SLVT_LIMIT)
 	$(TCLSH) scripts/vt_share.tcl $(FLAT_TOP_OUT)/layout/final.v -slvt_limit $(SLVT_LIMIT) -async_scope '$(TOP_ASYNC_SCOPE)'
+
+# scan_en tree figures for the run records, shift mode, both levels
+.PHONY: report-scan-enable
+
+SCAN_ENABLE_LANE_DIR ?= build/lane
+SCAN_ENABLE_TOP_DIR ?= build/top
+
+# $(1) level, $(2) folder, $(3) corner, $(4) extra libraries
+define scan_enable_report
+	SE_LEVEL=$(1) SE_CORNER=$(3) SE_CLOCK=core_clk SE_DB=$(2)/final.odb SE_SPEF=$(2)/final.spef \
+	    SE_SDC=constraints/prm_$(1)_shift.sdc SE_LIBS="$(KIT_LIBS_$(3)) $(KIT_SRAM_LIBS) $(4)" \
+	    $(PNR) -threads 4 -exit scripts/scan_enable.tcl 2>&1 | grep '^scan_en ' | tee -a $(CHECKS)/scan_enable.txt
+endef
+
+report-scan-enable:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/scan_enable.txt
+	$(call scan_enable_report,lane,$(SCAN_ENABLE_LANE_DIR),SS,)
+	$(call scan_enable_report,lane,$(SCAN_ENABLE_LANE_DIR),FF,)
+	$(call scan_enable_report,top,$(SCAN_ENABLE_TOP_DIR),SS,$(SCAN_ENABLE_LANE_DIR)/prm_lane_SS.lib)
+	$(call scan_enable_report,top,$(SCAN_ENABLE_TOP_DIR),FF,$(SCAN_ENABLE_LANE_DIR)/prm_lane_FF.lib)
+	test $$(wc -l < $(CHECKS)/scan_enable.txt) -eq 4

@@ -18,31 +18,49 @@ if {![llength $paths]} {
   error "scan_en: no timed path from the port"
 }
 set worst 1e30
-set earliest 1e30
-set latest -1e30
 foreach path $paths {
   set worst [expr {min($worst, [$path slack])}]
 }
-foreach pin [get_pins -of_objects [all_fanout -from $port -endpoints_only -flat]] {
-  if {[get_property $pin direction] ne "input"} continue
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {$early eq "" || $late eq ""} continue
-  set earliest [expr {min($earliest, $early)}]
-  set latest [expr {max($latest, $late)}]
-}
 
-# slew on the tree
+# arrival at the endpoints and slew over the tree
+# The tree is walked from the port through its buffers and inverters.
+set earliest 1e30
+set latest -1e30
 set slowest 0.0
 set slowest_pin none
-foreach pin [get_pins -of_objects [all_fanout -from $port -flat]] {
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $slowest} {
-    set slowest $slew
-    set slowest_pin [get_full_name $pin]
+set block [ord::get_db_block]
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $slowest} {
+      set slowest $slew
+      set slowest_pin [get_full_name $pin]
+    }
+    if {[$iterm isOutputSignal]} continue
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early ne "" && $late ne ""} {
+      set earliest [expr {min($earliest, $early)}]
+      set latest [expr {max($latest, $late)}]
+    }
   }
 }
-set reference [mean_clock_arrival $::env(SE_CLOCK)]
-puts [format "scan_en %s %s: %d endpoints, worst %s slack %.1f ps, arrival %.1f to %.1f ps (port input delay and clock reference %.1f ps included), slew at most %.1f ps at %s" \
-  $::env(SE_LEVEL) $corner [llength $paths] [expr {$delay eq "max" ? "setup" : "hold"}] $worst \
-  $earliest $latest $reference $slowest $slowest_pin]
+set port_early [get_property $port arrival_min_rise]
+set port_late [get_property $port arrival_max_rise]
+puts [format "scan_en %s %s: %d endpoints, worst %s slack %.1f ps, tree delay %.1f to %.1f ps from the pin, slew at most %.1f ps at %s" \
+  $::env(SE_LEVEL) $corner [llength $paths] [expr {$delay eq "max" ? "setup" : "hold"}] [expr {$worst * 1e12}] \
+  [expr {$earliest - $port_early}] [expr {$latest - $port_late}] $slowest $slowest_pin]
