@@ -1781,6 +1781,29 @@ module prm_tb;
     wait_drain();
   endtask
 
+  // Both resets overlap, and the APB reset's first edge falls two to four
+  // core_clk edges after the core reset's release, while the core still sees
+  // the reload request high. The reset configuration must be loaded.
+  task automatic apb_reset_at_core_release(int plain [6]);
+    int polls;
+    realtime apb_rise;
+    core_phase();
+    assert_core_reset();
+    #(core_reset_min);
+    @(posedge apb_clk);
+    apb_rise = $realtime;
+    #(APB_DRIVE);
+    assert_apb_reset();
+    while ($realtime < apb_rise + APB_PERIOD - 3.0 * period_ns) @(posedge core_clk);
+    #(core_drive);
+    release_core_reset();
+    for (int c = 0; c < 6; c++) queue_symbol(plain[c]);
+    #(APB_RESET_MIN);
+    release_apb_reset();
+    wait_pending("APB reset at the core's release", polls);
+    wait_drain();
+  endtask
+
   task automatic run_resets();
     int polls;
     int length;
@@ -1821,6 +1844,8 @@ module prm_tb;
     for (int offset = 0; offset <= length + 2; offset++) apb_reset_in_commit(offset, offset % 2, offset % 6);
     for (int offset = 0; offset <= length + 2; offset++) core_reset_in_commit(offset, (offset + 1) % 2, (offset + 3) % 6);
     for (int offset = 0; offset <= length + 2; offset++) both_resets_in_commit(offset, offset % 2, offset % 6, plain[offset % 6]);
+    configure(0);
+    apb_reset_at_core_release(plain);
 
     // resets in mid-stream
     configure(0);
