@@ -129,6 +129,7 @@ $(TOP_EQ)/passed: $(TOP_EQ)/inputs
 # layout
 include flow/lane/lane.mk
 include flow/top/top.mk
+include flow/update/update.mk
 
 # own checks: scan shift and four-state reset
 include tools/sim.mk
