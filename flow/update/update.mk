@@ -158,3 +158,42 @@ $(ECO_LANE)/synth.v: $(LANE_SYNTH)/prm_lane.v flow/update/netlist.tcl $(ECO_SCRI
 $(ECO_TOP)/synth.v: $(TOP_SYNTH)/prm_top.v $(ECO_LANE)/prm_lane.lef flow/update/netlist.tcl $(ECO_SCRIPTS) \
                     $(KIT_UPDATE_LIBS_SS)
 	$(call eco_netlist,prm_top,$<,$@,$(ECO_LANE)/prm_lane.lef)
+
+# measured results
+# No withdrawn cell in any netlist of the ECO, and the lane's SRAMs exactly
+# where the frozen lane has them.
+ECO_CHECKS = build/eco/checks
+ECO_NETLISTS = $(ECO_LANE)/final.def $(ECO_TOP)/final.def $(ECO_LANE)/synth.v $(ECO_TOP)/synth.v \
+               $(HANDOFF)/eco/verilog/prm_lane.v $(HANDOFF)/eco/verilog/prm_top.v
+ECO_LANE_FROZEN_DEF = $(ECO_LANE_START:.odb=.def)
+ECO_LANE_MACROS = 14
+
+.PHONY: check-eco-withdrawn check-eco-withdrawn-fails check-eco-macros check-eco-macros-fails
+
+check-eco-withdrawn: $(ECO_NETLISTS) scripts/check_withdrawn.tcl
+	mkdir -p $(ECO_CHECKS)
+	$(TCLSH) scripts/check_withdrawn.tcl -withdrawn '$(KIT_UPDATE_WITHDRAWN)' $(ECO_NETLISTS) \
+	    | tee $(ECO_CHECKS)/withdrawn.log
+
+# The check must refuse a copy of the lane's netlist with one full adder left in.
+check-eco-withdrawn-fails: $(ECO_LANE)/synth.v scripts/check_withdrawn.tcl
+	mkdir -p $(ECO_CHECKS)
+	sed '0,/^\( *\)XOR2x2_ASAP7_75t_L /s//\1FAx1_ASAP7_75t_L /' $< > $(ECO_CHECKS)/adder_left.v
+	! $(TCLSH) scripts/check_withdrawn.tcl -withdrawn '$(KIT_UPDATE_WITHDRAWN)' $(ECO_CHECKS)/adder_left.v \
+	    > $(ECO_CHECKS)/adder_left.log 2>&1
+	grep 'holds 1 withdrawn cell FAx1_ASAP7_75t_L' $(ECO_CHECKS)/adder_left.log
+
+check-eco-macros: $(ECO_LANE_FROZEN_DEF) $(ECO_LANE)/final.def scripts/check_macros.tcl
+	mkdir -p $(ECO_CHECKS)
+	$(TCLSH) scripts/check_macros.tcl -masters '$(KIT_SRAMS)' -count $(ECO_LANE_MACROS) \
+	    $(ECO_LANE_FROZEN_DEF) $(ECO_LANE)/final.def | tee $(ECO_CHECKS)/macros.log
+
+# The check must refuse a copy of the ECO lane with one grid bank moved by a
+# track.
+check-eco-macros-fails: $(ECO_LANE_FROZEN_DEF) $(ECO_LANE)/final.def scripts/check_macros.tcl
+	mkdir -p $(ECO_CHECKS)
+	awk '!done && $$3 == "fakeram_256x64" && $$5 == "FIXED" { $$7 += 48; done = 1 } 1' $(ECO_LANE)/final.def \
+	    > $(ECO_CHECKS)/bank_moved.def
+	! $(TCLSH) scripts/check_macros.tcl -masters '$(KIT_SRAMS)' -count $(ECO_LANE_MACROS) \
+	    $(ECO_LANE_FROZEN_DEF) $(ECO_CHECKS)/bank_moved.def > $(ECO_CHECKS)/bank_moved.log 2>&1
+	grep 'moved from' $(ECO_CHECKS)/bank_moved.log
