@@ -163,8 +163,9 @@ $(ECO_TOP)/synth.v: $(TOP_SYNTH)/prm_top.v $(ECO_LANE)/prm_lane.lef flow/update/
 # No withdrawn cell in any netlist of the ECO, and the lane's SRAMs exactly
 # where the frozen lane has them.
 ECO_CHECKS = build/eco/checks
+ECO_HANDOFF_NETLISTS ?= build/handoff/eco/verilog/prm_lane.v build/handoff/eco/verilog/prm_top.v
 ECO_NETLISTS = $(ECO_LANE)/final.def $(ECO_TOP)/final.def $(ECO_LANE)/synth.v $(ECO_TOP)/synth.v \
-               $(HANDOFF)/eco/verilog/prm_lane.v $(HANDOFF)/eco/verilog/prm_top.v
+               $(ECO_HANDOFF_NETLISTS)
 ECO_LANE_FROZEN_DEF = $(ECO_LANE_START:.odb=.def)
 ECO_LANE_MACROS = 14
 

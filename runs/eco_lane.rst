@@ -1,0 +1,164 @@
+Kit update ECO, lane
+====================
+
+Run eco-lane-1 starts from the frozen lane of lane-route-4 and applies the
+kit update on it: the withdrawn cells are replaced, the new gates placed and
+routed incrementally, and the lane repaired and extracted on the updated
+Liberty and RC rules. Outline, pins and SRAM placement are those of the
+frozen lane.
+
+Replacement
+-----------
+
+Every withdrawn cell keeps its Vt. A full adder becomes an XOR2x2 of A and
+B, an XNOR2x2 of that and CI for SN, and an AOI22x1 for CON. A majority gate
+becomes an AO222x2. Where an output's only load was an inverter, the
+complement gate (XOR2x2 or AO22x1) drives the inverter's net and the
+inverter is removed. Each mapping was proved by truth table against the
+installed and the updated Liberty before the edit::
+
+    mapping: 18 replacements and 27 inverters proved by truth table
+    edit: 782 inverters folded, 0 cells swapped
+    reroute: 8165 nets
+    reroute: 0 violations, 0 antenna violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - LVT
+     - RVT
+     - SLVT
+   * - FAx1 removed
+     - 1,226
+     - 274
+     - 255
+   * - MAJx2 removed
+     - 63
+     - 22
+     - 37
+   * - XOR2x2 added
+     - 1,565
+     - 326
+     - 284
+   * - XNOR2x2 added
+     - 885
+     - 222
+     - 226
+   * - AOI22x1 added
+     - 927
+     - 138
+     - 218
+   * - AO22x1 added
+     - 297
+     - 29
+     - 36
+   * - AO222x2 added
+     - 63
+     - 22
+     - 37
+
+The frozen lane held no HAxp5, MAJIxp5, MAJx3 or INVxp33.
+
+Timing
+------
+
+After the replacement, setup at SS missed by 173.3 ps on the rotator's
+products. The worst path runs through six chained majority gates, now
+AO222x2 at 58 to 75 ps each, behind two XOR stages of a full adder. The
+updated wire capacitance alone costs little. The frozen database extracted
+with the updated rules reads +22.0 ps of setup against +29.4 ps with the
+installed ones.
+
+The shift-mode hold miss of 23.7 ps (``u_rotator.yi_high[1][10]`` at SE)
+comes from the shift constraints, which now time ``scan_en`` as data. The
+frozen database reads the same miss under them.
+
+The repair at both corners in both modes resized 402 cells (299 of them to
+a faster Vt) and added 213 hold buffers. It changed 605 cells and routed
+1,519 nets again, with no violation::
+
+    repair: setup slack -173.33 ps, hold slack -23.73 ps before
+    repair: 605 cells added or resized
+    reroute: 1519 nets
+    reroute: 0 violations, 0 antenna violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (ps)
+     - Frozen, installed kit
+     - Replaced, updated kit
+     - After repair
+     - Sign-off
+   * - setup, func, SS
+     - +29.4
+     - -173.3
+     - +0.3
+     - +6.0
+   * - setup, func, FF
+     - +258.2
+     - +255.8
+     - +255.9
+     - +249.8
+   * - hold, func, SS
+     - +30.5
+     - +30.9
+     - +30.9
+     - +30.6
+   * - hold, func, FF
+     - +7.5
+     - +7.9
+     - +11.5
+     - +11.3
+   * - setup, shift, SS
+     - +8941
+     - +7131
+     - +7132
+     - +7139
+   * - hold, shift, FF
+     - +7.5
+     - -23.7
+     - +11.5
+     - +11.3
+
+The first three columns are the flow's own, on its extraction. The last is
+the sign-off command's ``timing``, ``electrical`` and ``frozen`` groups on
+the ECO variant, which all passed::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    figures: period_ns=0.943 setup_slack_ns=0.005965 hold_slack_ns=0.011279
+
+The [frozen] check found no change of outline, pins, pin order, ports or
+M7, and counted 5,488 cells added, 2,659 removed, 262 resized and 9,911
+nets rerouted. ``make check-eco-macros`` found the 14 SRAMs with the frozen
+name, master, place and orientation, and the lane's abstract is the frozen
+one byte for byte. SLVT is 10.2% of the cells.
+
+The sign-off command's ``power`` and ``ir`` checks passed too. The
+workload takes 63.36 mW at TT, and the static drop is 0.546% on VDD and
+0.478% on VSS against the lane's 0.6%, as on the frozen grid::
+
+    drop/VDD 0.54614 % (at most 0.6), 3.82 mV at u_layer_buf0.u_macro (8.36, 11.088)
+    drop/VSS 0.478 % (at most 0.6), 3.35 mV at u_layer_buf1.u_macro (86.788, 10.704)
+
+Utilization
+-----------
+
+Utilization failed. The routed ECO lane holds 53.54% of its core (14,031
+of 26,204 um2), against 52% within one point. A full adder takes 14 sites
+and its replacement 32, and no mapping of the allowed sizes is smaller. The
+1,643 full adders with both outputs in use add 445 um2, or 1.7 points, in
+an outline that the ECO may not change. The folded inverters saved about 40 um2.
+Recovering power by sizing gave no change. A trial that removed the 1,248
+hold and repair buffers whose slack allowed it reached 53.11% before any
+repair and broke slew and capacitance limits, so it was not kept.
+
+Not checked
+-----------
+
+The decks (DRC, LVS), the grid, placement and routing checks, gate-level
+simulation, equivalence and crossings of the ECO lane have not been run by
+the sign-off command. The router reported no violation and no antenna.
