@@ -156,9 +156,13 @@ Recovering power by sizing gave no change. A trial that removed the 1,248
 hold and repair buffers whose slack allowed it reached 53.11% before any
 repair and broke slew and capacitance limits, so it was not kept.
 
-Not checked
------------
+Other checks
+------------
 
-The decks (DRC, LVS), the grid, placement and routing checks, gate-level
-simulation, equivalence and crossings of the ECO lane have not been run by
-the sign-off command. The router reported no violation and no antenna.
+The sign-off command's ``equiv`` check proved the ECO lane equal to the
+frozen synthesis netlist with the same replacements, and its ``placement``,
+``grid``, ``macros`` and ``routing`` checks passed (the kit has no antenna
+rules, and the router found no antenna violation).
+
+Gate-level simulation, crossings and the decks (DRC, LVS) of the ECO lane
+have not been run.

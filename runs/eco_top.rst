@@ -111,9 +111,12 @@ outline, pins, pin order, ports, M8 or M9, and counted 3,281 cells added,
 36 removed, 2,978 resized and 6,744 nets rerouted. SLVT is 5.2% of the
 top's cells.
 
-Not checked
------------
+Other checks
+------------
 
-The decks (DRC, LVS), the supply grid and static drop, gate-level
-simulation, equivalence, crossings and flat timing of the ECO top have not
-been run.
+The sign-off command's ``equiv`` check proved the ECO top equal to the
+frozen synthesis netlist with the same replacements, and its ``placement``,
+``grid``, ``macros`` and ``routing`` checks passed.
+
+The decks (DRC, LVS), static drop, gate-level simulation, crossings and
+flat timing of the ECO top have not been run.
