@@ -184,18 +184,13 @@ module prm_apb_regs
   end
 
   // committed set
-  // its reset lags the request's by one edge, so the core side has seen the
-  // request fall before the data that it may be capturing changes
-  logic reset_seen_n;
+  // It returns to its reset values at the edge at which the request falls,
+  // and the core side drops any copy that it took in that window.
   logic committed_clear;
   logic committed_enable;
   logic committed_clk;
 
-  always_ff @(posedge clk) begin
-    reset_seen_n <= rst_n;
-  end
-
-  assign committed_clear = !rst_n && !reset_seen_n;
+  assign committed_clear = !rst_n;
   assign committed_enable = commit || committed_clear;
 
   prm_clock_gate u_committed_gate (

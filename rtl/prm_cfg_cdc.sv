@@ -88,32 +88,73 @@ module prm_cfg_cdc
   assign core_ready = loaded_apb;
 
   // configuration transfer, core side
-  logic cfg_capture;
-  logic core_cfg_clk;
+  // The copy goes to a holding register and becomes the live set only if
+  // the request is still high, with the APB domain out of reset, three
+  // core_clk periods after it was taken. A set that an APB reset changes
+  // under the copy is therefore never loaded, and no copy is taken while
+  // the APB domain is in reset.
+  logic                              apb_running;
+  logic                              cfg_valid;
+  logic                              cfg_capture;
+  logic                              cfg_checking;
+  logic [1:0]                        cfg_wait;
+  logic                              cfg_keep;
+  logic                              held_cfg_clk;
+  logic                              core_cfg_clk;
+  carrier_cfg_t [NUM_CARRIERS-1:0]   held_cfg;
 
-  assign cfg_capture = cfg_req_core && !cfg_ack && core_rst_n;
+  prm_sync u_apb_running_sync (
+    .clk (core_clk),
+    .d   (apb_rst_n),
+    .q   (apb_running)
+  );
+
+  assign cfg_valid = cfg_req_core && apb_running;
+  assign cfg_capture = cfg_valid && !cfg_ack && !cfg_checking && core_rst_n;
+  assign cfg_keep = cfg_checking && cfg_valid && cfg_wait == 2'd0 && core_rst_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cfg_ack <= 1'b0;
       cfg_loaded <= 1'b0;
+      cfg_checking <= 1'b0;
+      cfg_wait <= 2'd0;
     end else if (cfg_capture) begin
+      cfg_checking <= 1'b1;
+      cfg_wait <= 2'd2;
+    end else if (cfg_checking && !cfg_valid) begin
+      cfg_checking <= 1'b0;
+    end else if (cfg_keep) begin
+      cfg_checking <= 1'b0;
       cfg_ack <= 1'b1;
       cfg_loaded <= 1'b1;
+    end else if (cfg_checking) begin
+      cfg_wait <= cfg_wait - 2'd1;
     end else if (!cfg_req_core) begin
       cfg_ack <= 1'b0;
     end
   end
 
-  prm_clock_gate u_core_cfg_gate (
+  prm_clock_gate u_held_cfg_gate (
     .CLK  (core_clk),
     .ENA  (cfg_capture),
+    .SE   (scan_en),
+    .GCLK (held_cfg_clk)
+  );
+
+  always_ff @(posedge held_cfg_clk) begin
+    held_cfg <= committed_cfg;
+  end
+
+  prm_clock_gate u_core_cfg_gate (
+    .CLK  (core_clk),
+    .ENA  (cfg_keep),
     .SE   (scan_en),
     .GCLK (core_cfg_clk)
   );
 
   always_ff @(posedge core_cfg_clk) begin
-    core_cfg <= committed_cfg;
+    core_cfg <= held_cfg;
   end
 
   // status snapshot, core side

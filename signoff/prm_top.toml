@@ -76,8 +76,8 @@ reason = "bits 1:0 of the byte address are ignored, as the interface defines"
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.cfg_req", "u_cfg_cdc.cfg_ack", "u_cfg_cdc.cfg_loaded", "u_cfg_cdc.status_req", "u_cfg_cdc.status_ack"]
-reason = "four-phase request and acknowledge of the configuration transfer and the status snapshot, and the core's loaded flag, each through a two-stage synchronizer"
+from = ["u_cfg_cdc.cfg_req", "u_cfg_cdc.cfg_ack", "u_cfg_cdc.cfg_loaded", "u_cfg_cdc.status_req", "u_cfg_cdc.status_ack", "u_apb_reset_sync.rst_out_n"]
+reason = "four-phase request and acknowledge of the configuration transfer and the status snapshot, the core's loaded flag, and the APB domain's reset as the core side sees it, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -94,8 +94,8 @@ reason = "outside pin, asserted asynchronously and released through its synchron
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.committed_cfg"]
-to = ["u_cfg_cdc.core_cfg"]
-reason = "the committed set is held still from the request until the acknowledge, and the core captures it under the synchronized request"
+to = ["u_cfg_cdc.held_cfg"]
+reason = "the committed set is held still from the request until the acknowledge, the core captures it under the synchronized request, and keeps it only if the request is still high three periods later"
 
 [[crossing]]
 scheme = "qualified"
