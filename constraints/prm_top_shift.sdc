@@ -18,11 +18,14 @@ set_timing_derate -late -net_delay 1.05
 # Only the configuration handshake and the status snapshot cross, through
 # two-stage synchronizers. One core period bounds each crossing, which keeps
 # the handshake latency known, and hold has no meaning between the two clocks.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# The bound starts at the registers, because scan_en, which has a budget
+# against each clock, is no synchronized signal, and its setup to the other
+# clock's flops is checked at the shift period.
+set_max_delay -ignore_clock_latency 943 -from [all_registers -clock apb_clk] -to [get_clocks core_clk]
 # synchronized crossing, hold not checked
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # synchronized crossing, one core period at most
-set_max_delay -ignore_clock_latency 943 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency 943 -from [all_registers -clock core_clk] -to [get_clocks apb_clk]
 # synchronized crossing, hold not checked
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
@@ -90,8 +93,3 @@ set_input_delay {*}$core_ref -max 200 [get_ports scan_en]
 set_input_delay {*}$core_ref -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_ref -max 200 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_ref -min 0 -add_delay [get_ports scan_en]
-# Toward the other clock's flops the crossing bound of one core period would
-# take scan_en for a synchronized signal, so every scan_en path is bounded by
-# one shift period instead. Hold stays with each clock's own budget.
-# scan_en bounded by one shift period, not a crossing
-set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
