@@ -202,8 +202,8 @@ pad, and the band buffer only delays the data further. The denser straps
 bring the lane's drop to 0.546% against 0.6% with a clean route. The
 assertions fired only before the reset had reached the registered reset that
 enabled them, which is not a fault of the design. The two faults below
-remain. The fix of T1 is in the specification and the interface. T2 is
-open.
+remain. The fix of T1 is in the specification and the interface, and the
+fix of T2 in the constraints of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,89 @@ open.
        checked. At the first top placement the tree reached the lane pins
        600.8 ps late for 943 ps, which leaves about 8.5 ns at 10 ns, but a
        tree of any delay would pass sign-off.
-     - Open. In the shift constraints of both levels, replace the case
-       analysis on ``scan_en`` with an input delay, and give the lane's pin a budget
-       from the top's arrival, so that the tree is timed at 10 ns.
+     - Fixed. The shift constraints of both levels give ``scan_en`` an
+       input delay (200 ps at the top against each clock, 0 to 2000 ps at
+       the lane from the top's arrival), every lane stage repairs with the
+       shift scenes loaded, and the lane's timing views carry the
+       ``scan_en`` arcs. The frozen lane's one hold miss (-23 ps at FF) was
+       repaired by the rebuilt lane.
      - sign-off slack of both levels in mode ``shift``
+
+Closure review
+--------------
+
+Before the design was signed off from a clean build, its sign-off records
+were read once more against the requirements. Five gaps were found, and a
+new testbench scenario found a fault of the RTL. They are listed below with
+their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium, margin not checked
+     - Review item T2: no mode timed the ``scan_en`` trees.
+     - As T2.
+     - sign-off slack of both levels in mode ``shift``, and
+       ``make report-scan-enable``
+   * - C2
+     - medium, port budget read two ways
+     - Flat timing of the top with the lanes' netlists read -4.3 ps of
+       output hold on ``m3_axis_tdata`` at FF, where the top's sign-off read
+       +49.7 ps, because the flat run's mean clock arrival took in the
+       lanes' registers and moved the port reference. Hold at the top was
+       +5.9 ps at FF, and flat timing judged only paths between registers.
+     - The port reference is the register of the top nearest the mean
+       arrival of the top's own registers (specification, section Port
+       timing reference). The hand-off SDC names its pin, and the flat run
+       reads that SDC and judges input and output paths too. The top keeps
+       20 ps of hold in hand at the tree and 15 ps after extraction.
+     - ``make check-flat`` (four runs) and ``make check-flat-fails``
+   * - C3
+     - medium, figure may be optimistic
+     - The top's static analysis draws each lane's current at three points
+       of each M7 strap and the lane's holds its M7 straps at the supply,
+       so the drop along a strap between the top's M8 crossings is counted
+       at neither level.
+     - Derived in the specification (section Power, Drop along the lane
+       supply straps): at most 0.168% on VDD and 0.247% on VSS with the
+       lane's real load, which brings the top to 0.818% and 1.211% against
+       its 1.4%. The grid is kept.
+     - derivation; sign-off ``ir`` of both levels
+   * - C4
+     - low, test gaps
+     - Eight mutants survived the last sign-off runs (three in the lane,
+       five at the top).
+     - Each was traced through the RTL (``tb/README.rst``, section
+       Mutants). One of them led to C6. No test was weakened and the
+       design was not changed to remove any.
+     - sign-off ``mutants`` of both levels
+   * - C5
+     - medium, check on the wrong netlist
+     - CI proved only the synthesized lane equal to the RTL, not the last
+       netlist of its flow, which carries scan flops, port buffers and
+       repairs.
+     - ``make eq-lane-placed`` writes the placed lane's netlist and proves
+       it equal to the RTL at ``scan_en`` = 0, in CI.
+     - ``make ci``
+   * - C6
+     - high, wrong configuration after both resets
+     - Both resets, with the APB reset's first ``apb_clk`` edge two to four
+       ``core_clk`` edges after the core reset's release: the core took its
+       reload copy while the request was still high at its synchronizer and
+       kept it, and every carrier's next symbol used the set committed
+       before the resets instead of the reset configuration (six grid
+       mismatches in bench run ``resets``).
+     - ``prm_cfg_cdc`` now copies into a holding register, takes no copy
+       while the APB domain is in reset, and keeps the copy only if the
+       request is still high three ``core_clk`` periods later, and the
+       register file clears its committed set at the edge at which the
+       request falls, as the specification (section Configuration
+       transfer) describes.
+     - bench run ``resets``

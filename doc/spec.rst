@@ -321,8 +321,13 @@ still while the request is high, and the core side copies it in one cycle
 after the synchronized request rises. An APB reset returns the set to its
 reset values at the same edge at which it drops the request, and the core
 must not load a set that changed under its copy. The core side therefore
-keeps the copy only if the request is still high three ``core_clk``
-periods after it was taken. PENDING reads 1 from the COMMIT write until
+copies into a holding register and makes the copy its live set only if the
+request is still high three ``core_clk`` periods after it was taken. It
+also sees the APB domain's reset through a two-stage synchronizer, takes no
+copy while that reset is asserted, and drops a copy that is being checked
+when it is asserted. A copy that is dropped leaves the live set and the
+loaded flag as they were, and after a core reset the APB side sends its
+set again once it leaves its own reset. PENDING reads 1 from the COMMIT write until
 the handshake is idle again, and by then the core uses the new set.
 
 The core domain holds the live copy. At the first beat of each symbol of a
@@ -906,10 +911,11 @@ Scan enable
 levels. In shift mode it is timed as data from its pin to the SE pin of
 every scan flip-flop and every clock gate, setup at SS and hold at FF, at
 10 ns. The top gives it 200 ps against each clock, because the flops of
-chain 51 shift on ``apb_clk``. Every path from the pin is bounded by one
-shift period (10 ns, without clock latency) in place of the crossing bound
-of one core period, which would otherwise apply from one clock's budget to
-the other clock's flops. Hold is checked against each clock's own budget.
+chain 51 shift on ``apb_clk``. In shift mode the crossing bound of one core
+period starts at the registers of each clock and not at the clock, so it
+does not take in ``scan_en``, which is no synchronized signal. The setup of
+``scan_en`` to the other clock's flops is then checked at the shift period,
+and its hold against each clock's own budget only.
 
 The lane's budget comes from the top's arrival at the lane pins. On the top
 of run top-route-2, ``scan_en`` reached the six lane pins between 159 and
