@@ -7,7 +7,7 @@ include flow/kit_update.mk
 include tools/tools.mk
 
 .PHONY: all synth-lane synth-top eq-lane eq-lane-placed eq-top ci ci-model ci-function ci-lane ci-early FORCE
-.PHONY: signoff signoff-lane signoff-top signoff-checks
+.PHONY: signoff signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-checks
 
 all: synth-lane synth-top eq-lane eq-top
 
@@ -168,7 +168,7 @@ ci-early: lane-place synth-top
 # Both levels from the RTL to GDS, the sign-off command on each, lane first,
 # then the project's own checks. -k lets every check run and report.
 signoff:
-	$(MAKE) -k signoff-lane signoff-top signoff-checks
+	$(MAKE) -k signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-checks
 
 SIGNOFF_RECORD ?= --record
 
@@ -178,6 +178,14 @@ signoff-lane: lane lane-check
 signoff-top: top-gds top-check
 	$(SIGNOFF) run signoff/prm_top.toml $(SIGNOFF_RECORD)
 
-signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane check-read-latency check-flat check-vt-final
+# the kit-update ECO of both levels, on the frozen databases above
+signoff-lane-eco: eco-lane
+	$(SIGNOFF) run signoff/prm_lane.toml -D variant=eco $(SIGNOFF_RECORD)
+
+signoff-top-eco: eco-top
+	$(SIGNOFF) run signoff/prm_top.toml -D variant=eco $(SIGNOFF_RECORD)
+
+signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane check-read-latency check-flat check-vt-final \
+                check-kit-update check-eco-withdrawn check-eco-macros report-scan-enable
 
 FORCE:
