@@ -83,11 +83,14 @@ $(ECO_LANE)/prm_lane_FF.lib: $(ECO_LANE_VIEW_INPUTS) $(KIT_UPDATE_LIBS_FF)
 	$(call eco_lane_view,FF)
 
 # layout, with the updated cell abstracts
+# The layout reader takes relative LEF paths from the DEF's folder and draws
+# the cells that it then misses as empty boxes, so the paths are given whole.
 $(ECO_LANE)/final.gds: $(ECO_LANE)/final.def flow/lane/gds.py $(KIT_TECH_LEF) $(KIT_UPDATE_CELL_LEFS) \
-                       $(KIT_SRAM_LEFS) $(KIT_CELL_GDS) $(LANE_LYT)
+                       $(KIT_SRAM_LEFS) $(KIT_CELL_GDS) $(LANE_LYT) flow/update/update.mk
 	$(LANE_PYTHON) flow/lane/gds.py --def $< --lyt $(LANE_LYT) --out $@ \
-	    --lef $(KIT_TECH_LEF) $(KIT_UPDATE_CELL_LEFS) $(KIT_SRAM_LEFS) --gds $(KIT_CELL_GDS) \
+	    --lef $(abspath $(KIT_TECH_LEF) $(KIT_UPDATE_CELL_LEFS) $(KIT_SRAM_LEFS)) --gds $(KIT_CELL_GDS) \
 	    2>&1 | tee $(ECO_LANE)/gds.log
+	! grep -q 'Macro not found' $(ECO_LANE)/gds.log
 
 # top on the updated kit and the ECO lane
 # The top's own stages run unchanged on the ECO folder, with the updated kit
@@ -132,7 +135,7 @@ $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.spef &: $(ECO_TOP)/fi
 
 # layout, with the ECO lane's own layout merged in
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/prm_lane.lef flow/top/gds.py \
-                      $(TOP_PD_LYT) $(KIT_TECH_LEF) $(KIT_UPDATE_CELL_LEFS) $(KIT_CELL_GDS)
+                      $(TOP_PD_LYT) $(KIT_TECH_LEF) $(KIT_UPDATE_CELL_LEFS) $(KIT_CELL_GDS) flow/update/update.mk
 	$(TOP_PD_PYTHON) flow/top/gds.py --def $< --lyt $(TOP_PD_LYT) \
 	    --lef $(KIT_TECH_LEF) $(KIT_UPDATE_CELL_LEFS) $(ECO_LANE)/prm_lane.lef --gds $(KIT_CELL_GDS) \
 	    --block $(ECO_LANE)/final.gds --out $@ 2>&1 | tee $(ECO_TOP)/gds.log
