@@ -164,5 +164,19 @@ frozen synthesis netlist with the same replacements, and its ``placement``,
 ``grid``, ``macros`` and ``routing`` checks passed (the kit has no antenna
 rules, and the router found no antenna violation).
 
-Gate-level simulation, crossings and the decks (DRC, LVS) of the ECO lane
-have not been run.
+The first GDS failed both decks in every cell::
+
+    fail gds/cells: 442335 cells differ between the GDS and the database: ICGx6p67DC_ASAP7_75t_SL is not drawn as in its library, ...
+    fail rule/M1.A.1: 37943 of 'Min. area of M1 : 504nm2' ...
+
+The layout reader had taken the updated cell LEFs, given by relative path,
+from the DEF's folder, missed 215 masters and drawn them as empty boxes.
+With the paths given whole, and the stage failing on a missed master, both
+decks passed::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+
+The DRC deck ran on 56 of the lane's 280 windows, as the sign-off command
+samples them. The ``structure``, ``crossings`` and ``gatesim`` checks passed
+as well, the last with 24 of 24 testbench runs on the routed netlist.
