@@ -179,4 +179,6 @@ decks passed::
 
 The DRC deck ran on 56 of the lane's 280 windows, as the sign-off command
 samples them. The ``structure``, ``crossings`` and ``gatesim`` checks passed
-as well, the last with 24 of 24 testbench runs on the routed netlist.
+as well, the last with 24 of 24 testbench runs on the routed netlist, and
+so did ``size`` and ``rtl``. The die stays at 26,255 um2 (goal at most
+26,256).

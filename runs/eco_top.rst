@@ -115,8 +115,25 @@ Other checks
 ------------
 
 The sign-off command's ``equiv`` check proved the ECO top equal to the
-frozen synthesis netlist with the same replacements, and its ``placement``,
-``grid``, ``macros`` and ``routing`` checks passed.
+frozen synthesis netlist with the same replacements. That netlist was
+synthesized again from the RTL before commit 2bea265, from which the frozen
+top was built. The ``placement``, ``grid``, ``macros`` and ``routing``
+checks passed.
 
-The decks (DRC, LVS), static drop, gate-level simulation, crossings and
-flat timing of the ECO top have not been run.
+The decks passed on the GDS that merges the ECO lane's corrected layout
+(see the lane's record)::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+
+The ``structure``, ``power`` and ``ir`` checks passed. The workload takes
+9.87 mW at TT, and the static drop is 0.402% on VDD
+and 0.576% on VSS against the top's 1.4%. The ``crossings`` check failed::
+
+    fail unlisted/func: 492 crossings with no [[crossing]] entry: u_apb_regs.committed_cfg[9] (apb_clk) to u_cfg_cdc.core_cfg[9] (core_clk). ...
+
+The crossing entries now follow the configuration transfer of commit
+2bea265, which changed the RTL after this frozen top was built, so the
+frozen top and its ECO still hold the earlier transfer. The ECO top will be
+built again from the rebuilt frozen top. Gate-level simulation and flat
+timing of the ECO top have not been run.
