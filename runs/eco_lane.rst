@@ -148,7 +148,7 @@ Utilization
 -----------
 
 Utilization failed. The routed ECO lane holds 53.54% of its core (14,031
-of 26,204 um2), against 52% within one point. A full adder takes 14 sites
+of 26,204 um2), against 52% within one point (``make check-eco-util-lane``). A full adder takes 14 sites
 and its replacement 32, and no mapping of the allowed sizes is smaller. The
 1,643 full adders with both outputs in use add 445 um2, or 1.7 points, in
 an outline that the ECO may not change. The folded inverters saved about 40 um2.

@@ -201,3 +201,9 @@ check-eco-macros-fails: $(ECO_LANE_FROZEN_DEF) $(ECO_LANE)/final.def scripts/che
 	! $(TCLSH) scripts/check_macros.tcl -masters '$(KIT_SRAMS)' -count $(ECO_LANE_MACROS) \
 	    $(ECO_LANE_FROZEN_DEF) $(ECO_CHECKS)/bank_moved.def > $(ECO_CHECKS)/bank_moved.log 2>&1
 	grep 'moved from' $(ECO_CHECKS)/bank_moved.log
+
+# utilization of the routed ECO lane, held to the frozen lane's target
+.PHONY: check-eco-util-lane
+
+check-eco-util-lane: $(ECO_LANE)/final.odb scripts/utilization.tcl
+	UTIL_DB=$< UTIL_TARGET=52 UTIL_WINDOW=1 $(PNR) -exit scripts/utilization.tcl
