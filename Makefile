@@ -186,6 +186,6 @@ signoff-top-eco: eco-top
 	$(SIGNOFF) run signoff/prm_top.toml -D variant=eco $(SIGNOFF_RECORD)
 
 signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane check-read-latency check-flat check-vt-final \
-                check-kit-update check-eco-withdrawn check-eco-macros report-scan-enable
+                check-kit-update check-eco-withdrawn check-eco-macros check-eco-util-lane report-scan-enable
 
 FORCE:
