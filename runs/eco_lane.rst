@@ -156,6 +156,20 @@ Recovering power by sizing gave no change. A trial that removed the 1,248
 hold and repair buffers whose slack allowed it reached 53.11% before any
 repair and broke slew and capacitance limits, so it was not kept.
 
+A fourth trial mapped each full adder to the smallest gates of the kit
+(XOR2xp5, XNOR2xp5 and AOI22xp5, 24 sites), which the flow otherwise bars
+to ease congestion, on the lane of the scan-enable rework. It routed clean
+and reached 52.88%, inside the window, but setup at SS read -243.1 ps after
+the replacement and -57.0 ps after the repair, so it was not kept either::
+
+    finish: utilization 52.88% of 95.148 x 275.400 um, 52% at a width of 96.8 um
+    worst slack max -56.98
+
+The full adders of that lane sit mostly 25 to 100 ps from failing (1,376 of
+1,755), so a mapping by slack could give the small gates to only about 260
+of them, far short of the 1,210 that the window needs. The miss is listed in
+``signoff/pending``.
+
 Other checks
 ------------
 
