@@ -74,25 +74,6 @@ $(LANE_EQ)/passed: $(LANE_EQ)/inputs
 	$(call check_equivalence,prm_lane,$(LANE_SYNTH)/prm_lane.v,$(LANE_SYNTH)/stages,$(LANE_EQ),$(LANE_RTL),core_clk,)
 	touch $@
 
-# placed lane equivalence
-# The last netlist of the CI flow, with its scan flops, port buffers and
-# repairs, against the RTL at scan_en = 0.
-LANE_PLACED_EQ = $(LANE_PD)/eq
-
-eq-lane-placed: $(LANE_PLACED_EQ)/passed
-
-$(LANE_PD)/place.v: $(LANE_PD)/place.odb scripts/scan_shift.tcl
-	SCAN_DB=$< SCAN_NETLIST=$@ $(PNR) -exit scripts/scan_shift.tcl 2>&1 | tee $(LANE_PD)/place_netlist.log
-	test -s $@
-
-$(LANE_PLACED_EQ)/inputs: $(LANE_PD)/place.v FORCE
-	$(call stamp,$(LANE_PD)/place.v $(LANE_SYNTH)/stages $(LANE_RTL) $(EQUIV_TOOL_FILES),$(EQUIV_TOOL_VERSION))
-
-$(LANE_PLACED_EQ)/passed: $(LANE_PLACED_EQ)/inputs
-	rm -f $@
-	$(call check_equivalence,prm_lane,$(LANE_PD)/place.v,$(LANE_SYNTH)/stages,$(LANE_PLACED_EQ),$(LANE_RTL),core_clk,)
-	touch $@
-
 # top synthesis, with the hardened lanes as black boxes
 TOP_RTL := $(call design_files,designs/prm_top.json)
 TOP_SDC = constraints/prm_top_func.sdc
@@ -130,6 +111,25 @@ $(TOP_EQ)/passed: $(TOP_EQ)/inputs
 include flow/lane/lane.mk
 include flow/top/top.mk
 include flow/update/update.mk
+
+# placed lane equivalence
+# The last netlist of the CI flow, with its scan flops, port buffers and
+# repairs, against the RTL at scan_en = 0.
+LANE_PLACED_EQ = $(LANE_PD)/eq
+
+eq-lane-placed: $(LANE_PLACED_EQ)/passed
+
+$(LANE_PD)/place.v: $(LANE_PD)/place.odb scripts/scan_shift.tcl
+	SCAN_DB=$< SCAN_NETLIST=$@ $(PNR) -exit scripts/scan_shift.tcl 2>&1 | tee $(LANE_PD)/place_netlist.log
+	test -s $@
+
+$(LANE_PLACED_EQ)/inputs: $(LANE_PD)/place.v FORCE
+	$(call stamp,$(LANE_PD)/place.v $(LANE_SYNTH)/stages $(LANE_RTL) $(EQUIV_TOOL_FILES),$(EQUIV_TOOL_VERSION))
+
+$(LANE_PLACED_EQ)/passed: $(LANE_PLACED_EQ)/inputs
+	rm -f $@
+	$(call check_equivalence,prm_lane,$(LANE_PD)/place.v,$(LANE_SYNTH)/stages,$(LANE_PLACED_EQ),$(LANE_RTL),core_clk,)
+	touch $@
 
 # own checks: scan shift and four-state reset
 include tools/sim.mk
