@@ -124,7 +124,7 @@ $(LANE_PD)/place.v: $(LANE_PD)/place.odb scripts/scan_shift.tcl
 	test -s $@
 
 $(LANE_PLACED_EQ)/inputs: $(LANE_PD)/place.v FORCE
-	$(call stamp,$(LANE_PD)/place.v $(LANE_SYNTH)/stages $(LANE_RTL) $(EQUIV_TOOL_FILES),$(EQUIV_TOOL_VERSION))
+	$(call stamp,$(LANE_PD)/place.v $(LANE_SYNTH)/prm_lane.v $(LANE_RTL) $(EQUIV_TOOL_FILES),$(EQUIV_TOOL_VERSION))
 
 $(LANE_PLACED_EQ)/passed: $(LANE_PLACED_EQ)/inputs
 	rm -f $@
