@@ -29,9 +29,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set block [ord::get_db_block]
 set before [eco_net_signatures $block]
 set masters [eco_masters $block]
+# The setup repair aims 30 ps past zero, because routing the changed nets
+# again took up to 25 ps of it back in the first runs.
+set eco_setup_margin 30
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $lane_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+# A second call reached 34 ps further than the first, which stops at sizing.
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $lane_eco_hold_margin
 set moving [eco_changed_cells $block $masters]
 puts "repair: [llength $moving] cells added or resized"

@@ -20,10 +20,12 @@ dict set eco_mapping MAJIxp5 shared {half XOR2x2 {A A B B}}
 dict set eco_mapping MAJIxp5 outputs {
   Y {{majority AOI22x1 {A1 A A2 B B1 C B2 half}} {majority AO222x2 {A1 A A2 B B1 A B2 C C1 B C2 C}}}
 }
+# A majority gate becomes two levels of NAND and OAI, faster than one AO222
+# on the rotator's chains of them.
 foreach cell {MAJx2 MAJx3} {
-  dict set eco_mapping $cell shared {}
+  dict set eco_mapping $cell shared {pair NAND2x1 {A A B B} carry OAI21x1 {A1 A A2 B B C}}
   dict set eco_mapping $cell outputs {
-    Y {{majority AO222x2 {A1 A A2 B B1 A B2 C C1 B C2 C}} {}}
+    Y {{majority NAND2x1 {A pair B carry}} {majority AND2x2 {A pair B carry}}}
   }
 }
 # same footprint and pins, so the cell is swapped in place and keeps its wires
