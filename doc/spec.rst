@@ -740,12 +740,12 @@ between its real crossings.
    * - lane's via currents, worst strap
      - 1.18 mV (0.168%)
      - 1.73 mV (0.247%)
-   * - top sign-off (top-route-2)
-     - 4.55 mV (0.650%)
-     - 6.75 mV (0.964%)
+   * - top sign-off (top-route-3)
+     - 4.98 mV (0.711%)
+     - 7.25 mV (1.036%)
    * - top sign-off plus worst strap
-     - 0.818%
-     - 1.211%
+     - 0.879%
+     - 1.283%
 
 The worst VDD point is a 0.98 mA via load 3.47 um from the south edge of the
 westmost VDD strap, between the crossings at 0.6 and 7.2 um. The worst VSS
@@ -754,12 +754,12 @@ under layer buffer 1. Both lie on the SRAM columns, where the drop is about
 eight times the figure for an evenly loaded mean strap.
 
 The strap drop is about a quarter of the top's measured drop on each rail.
-Added to it, the top stays within its 1.4%, by 0.58% (4.1 mV) on VDD and by
-0.19% (1.3 mV) on VSS, so the top grid is kept as built. The sum is on the
+Added to it, the top stays within its 1.4%, by 0.52% (3.6 mV) on VDD and by
+0.12% (0.8 mV) on VSS, so the top grid is kept as built. The sum is on the
 safe side, because the measured figure already includes the lane's whole
 current flowing through the short lengths of M7 between the three points
 where the analysis draws it and their nearest vias. With the lane's own drop
-the total is 1.36% on VDD and 1.69% on VSS, within the 2% per rail.
+the total is 1.43% on VDD and 1.76% on VSS, within the 2% per rail.
 
 Note that the top's analysis shares each lane's current among its attach
 points and not by the lane's load map, so the M8 and M9 drop under the SRAM
@@ -917,12 +917,14 @@ does not take in ``scan_en``, which is no synchronized signal. The setup of
 ``scan_en`` to the other clock's flops is then checked at the shift period,
 and its hold against each clock's own budget only.
 
-The lane's budget comes from the top's arrival at the lane pins. On the top
-of run top-route-2, ``scan_en`` reached the six lane pins between 159 and
-1552 ps after the top's reference arrival at SS (late), and from 87 ps at FF
-(early, lane 0, whose branch leaves the tree nearest the west edge). The
-lane takes 0 to 2000 ps, which keeps 87 ps early and 448 ps late for the
-rebuilt top.
+The lane's budget comes from the top's arrival at the lane pins, measured
+from the top's mean register arrival. On the top of run top-route-2,
+``scan_en`` reached the six lane pins between 159 and 1552 ps after it at
+SS (early and late), and from 87 ps at FF (lane 0, whose branch leaves the
+tree nearest the west edge). The lane takes 0 to 2000 ps. On the top of
+run top-route-3, built with the lanes' new timing views, the arrivals were
+154 to 1559 ps at SS and from 92 ps at FF, which keeps 92 ps early and
+441 ps late.
 
 Corners and OCV
 ~~~~~~~~~~~~~~~

@@ -12,7 +12,8 @@ Replacement
 
 Every withdrawn cell keeps its Vt. A full adder becomes an XOR2x2 of A and
 B, an XNOR2x2 of that and CI for SN, and an AOI22x1 for CON. A majority gate
-becomes an AO222x2. Where an output's only load was an inverter, the
+became an AO222x2 in this run, and a NAND2x1 of a NAND2x1 and an OAI21x1
+from run eco-lane-3 on (section Clean runs). Where an output's only load was an inverter, the
 complement gate (XOR2x2 or AO22x1) drives the inverter's net and the
 inverter is removed. Each mapping was proved by truth table against the
 installed and the updated Liberty before the edit::
@@ -196,3 +197,65 @@ samples them. The ``structure``, ``crossings`` and ``gatesim`` checks passed
 as well, the last with 24 of 24 testbench runs on the routed netlist, and
 so did ``size`` and ``rtl``. The die stays at 26,255 um2 (goal at most
 26,256).
+
+Clean runs
+----------
+
+The clean runs start from the frozen lane of the scan-enable rework
+(lane-route-5), whose setup at SS reads +31.3 ps. In clean-1 (run
+eco-lane-2, commit 0d08df2) the same ECO ended at -24.5 ps on the flow's
+extraction, and sign-off failed on setup::
+
+    fail setup/func/SS: -0.014444 ns (at least 0), u_precoder.p_re0[4]$_DFFE_PP_/QN to u_rotator.zr_low[0][24]$_DFF_P_/D; 58 of 12598 endpoints miss, by 0.3867 ns in all
+    SIGNOFF FAIL prm_lane-eco (not signed off): 28 passed; failed: slack
+
+The repair had stopped at sizing (420 cells resized, -24.0 ps left) on the
+rotator's chains of AO222 majority gates. A trial with a second setup
+repair call went on to +9.9 ps of its own target, and a mapping of each
+majority gate to two levels, NAND2x1 of NAND2x1 (A, B) and OAI21x1 (A, B, C),
+starts the repair from -165.8 ps instead of -208.1 ps. Both went into
+clean-2 (run eco-lane-3, commit baf675a), with the repair aiming 30 ps past
+zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (ps)
+     - eco-lane-2, flow
+     - eco-lane-2, sign-off
+     - eco-lane-3, flow
+     - eco-lane-3, sign-off
+   * - setup, func, SS
+     - -24.5
+     - -14.4
+     - +29.6
+     - +36.1
+   * - hold, func, FF
+     - +12.0
+     - +11.9
+     - +12.0
+     - +11.9
+   * - setup, shift, SS
+     - not read
+     - +7063
+     - not read
+     - +7062
+   * - utilization (own check)
+     - 53.54%
+     - not judged
+     - 53.60%
+     - not judged
+
+In eco-lane-3 the edit replaced 1,755 FAx1 (1,358 L, 288 R, 109 SL) and 122
+MAJx2 (81 L, 29 R, 12 SL), folded 792 inverters and routed 8,405 nets again
+with no violation, and the repair changed 770 cells and routed 2,029 nets
+again. The sign-off command gave::
+
+    SIGNOFF PASS prm_lane-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its ``frozen`` check found no change of outline, pins, pin order, ports or
+M7, and counted 5,528 cells added, 2,669 removed, 408 resized, 15 moved and
+10,015 nets rerouted. The drop is 0.546% on VDD and 0.478% on VSS, the
+workload takes 63.37 mW, port skew is 20.7 ps and clock slew 32.5 ps.
+Utilization stays the one miss, at 53.60%.
+

@@ -137,3 +137,57 @@ The crossing entries now follow the configuration transfer of commit
 frozen top and its ECO still hold the earlier transfer. The ECO top will be
 built again from the rebuilt frozen top. Gate-level simulation and flat
 timing of the ECO top have not been run.
+
+Clean runs
+----------
+
+In clean-1 (run eco-top-2, commit 0d08df2) the ECO top was built on the
+rebuilt frozen top (top-route-3) with the views of eco-lane-2, whose own
+setup miss showed at the top as the lanes' minimum period, and its
+``levels`` check refused a lane that no run had signed off::
+
+    fail min_period/func/SS: -0.024513 ns (at least 0), u_lane_0/core_clk; 6 of 6 endpoints miss, by 0.1471 ns in all
+    SIGNOFF FAIL prm_top-eco (not signed off): 29 passed; failed: slack, levels
+
+In clean-2 (run eco-top-3, commit baf675a), on the views of eco-lane-3, the
+edit swapped 3,171 INVxp33 (3,160 R, 11 L) to INVx1 in place and replaced 32
+FAx1 (25 R, 4 SL, 3 L), routing 154 nets again. The repair started from
++32.4 ps of setup and +16.2 ps of hold, changed 514 cells and routed 1,022
+nets again, both with no violation. The sign-off command gave::
+
+    SIGNOFF PASS prm_top-eco: 31 passed; not applicable: antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (top-route-3)
+     - ECO (eco-top-3)
+   * - setup, func, SS (ps)
+     - +36.6
+     - +31.2
+   * - hold, FF (ps)
+     - +17.8
+     - +13.6
+   * - output hold, FF (ps)
+     - +52.6
+     - +52.6
+   * - static drop, VDD / VSS
+     - 0.711% / 1.036%
+     - 0.723% / 1.065%
+   * - workload power (mW)
+     - 388.0
+     - 390.9
+   * - port skew, core_clk, SS (ps)
+     - 17.1
+     - 16.8
+   * - clock slew, TT (ps)
+     - 27.4
+     - 28.1
+
+The ``frozen`` check found no change of outline, pins, pin order, ports, M8
+or M9, and counted 555 cells added, 36 removed, 3,218 resized and 1,257 nets
+rerouted. With the worst drop along a lane strap (specification, section
+Power) the VSS figure comes to 1.312%, under the top's 1.4%. Gate-level
+simulation passed within the whole run. Flat timing of the ECO with the
+ECO lanes has not been run.

@@ -141,3 +141,98 @@ Records of the runs marked with a name are in this folder.
      - 0
      - die 633.7 x 307.8
      - top_ir.rst, signoff_top.txt
+   * - lane-route-5
+     - lane
+     - 0d08df2, baf675a
+     - clean runs clean-1 and clean-2: routed, filled, GDS and views; whole sign-off PASS
+     - +31.3 (sign-off)
+     - 0
+     - +11.6
+     - 0 after repair
+     - 0
+     - core 95.148 x 275.4, 51.97% utilization
+     - closure.rst, signoff_lane.txt
+
+   * - top-route-3
+     - top
+     - 0d08df2, baf675a
+     - clean runs clean-1 and clean-2: routed, filled, GDS; whole sign-off PASS
+     - +36.6 (sign-off)
+     - 0
+     - +17.8 (FF)
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - closure.rst, signoff_top.txt
+
+   * - eco-lane-1
+     - lane
+     - eb3df59
+     - kit-update ECO on lane-route-4: replaced, repaired, rerouted, filled, GDS and views; sign-off checks run one by one pass; utilization fails
+     - +6.0 (sign-off), +0.3 (flow)
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - core 95.148 x 275.4, 53.54% utilization
+     - eco_lane.rst
+
+   * - eco-top-1
+     - top
+     - eb3df59
+     - kit-update ECO on top-route-2 with eco-lane-1's views; sign-off sdc and crossings fail (constraints and RTL changed since), the rest pass
+     - +36.5 (sign-off)
+     - 0
+     - +16.8
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - eco_top.rst
+
+   * - eco-lane-2
+     - lane
+     - 0d08df2
+     - clean-1: kit-update ECO on lane-route-5; whole sign-off FAIL on setup
+     - -14.4 (sign-off), -24.5 (flow)
+     - -386.7
+     - +11.9
+     - 0
+     - 0
+     - 53.54% utilization
+     - eco_lane.rst
+
+   * - eco-top-2
+     - top
+     - 0d08df2
+     - clean-1: kit-update ECO on top-route-3 with eco-lane-2's views; whole sign-off FAIL on slack (the lanes' min_period, -24.5 ps, from eco-lane-2's view) and levels (eco-lane-2 not signed off)
+     - see eco-lane-2
+     -
+     -
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - eco_top.rst
+
+   * - eco-lane-3
+     - lane
+     - baf675a
+     - clean-2: kit-update ECO on lane-route-5, majority gates as NAND and OAI, two setup repairs; whole sign-off PASS; utilization fails
+     - +36.1 (sign-off), +29.6 (flow)
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 53.60% utilization
+     - eco_lane.rst
+
+   * - eco-top-3
+     - top
+     - baf675a
+     - clean-2: kit-update ECO on top-route-3 with eco-lane-3's views; whole sign-off PASS
+     - +31.2 (sign-off)
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - eco_top.rst, signoff_top_eco.txt

@@ -1,0 +1,169 @@
+Closure and the clean runs
+==========================
+
+The design was taken from its first sign-off to one ``make signoff`` in a
+fresh clone with an empty build folder. Five gaps of the first sign-off
+were closed on the way, and a new testbench scenario found a fault of the
+RTL (``doc/design_review.rst``, section Closure review). Two clean runs
+were made: clean-1 at commit 0d08df2 and clean-2 at commit baf675a. They
+differ only in the ECO lane's repair and mapping, so their frozen designs
+are the same databases (the routed lanes' DEFs have one sha256).
+
+Scan enable
+-----------
+
+Shift mode held ``scan_en`` at 1 by case analysis, so no mode timed its
+trees (review item T2). The shift constraints now give it an input delay,
+every lane stage repairs with the shift scenes loaded, and the lane's views
+keep its arcs. The frozen lane read one hold miss under the new constraints
+(-23.3 ps at FF, ``u_rotator.yi_high[1][10]`` at SE), which the rebuilt
+lane repaired.
+
+At the top, two false paths from each clock's budget to the other clock's
+flops left those crossings unbounded, which sign-off refuses, and a
+``-through`` on the net crashed its timer. A bound of 10 ns then broke the
+locked limit of 0.943 ns on max delays::
+
+    fail limits/shift: set_max_delay: 10 (at most 0.943)
+
+The crossing bounds of shift mode now start at the registers of each clock,
+so ``scan_en`` reaches the other clock's flops as an ordinary 10 ns check.
+``make report-scan-enable`` on the frozen design, the same in both clean
+runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Endpoints
+     - Worst slack (ps)
+     - Tree delay from the pin (ps)
+     - Slew at most (ps)
+   * - lane, SS (setup)
+     - 5951
+     - +7067.4
+     - 152.6 to 764.3
+     - 170.9
+   * - lane, FF (hold)
+     - 5951
+     - +35.9
+     - 78.1 to 383.5
+     - 83.9
+   * - top, SS (setup)
+     - 7206
+     - +7504.9
+     - 193.6 to 1476.8
+     - 165.9
+   * - top, FF (hold)
+     - 7206
+     - +34.1
+     - 97.4 to 713.1
+     - 131.0
+
+The top's endpoints include the six lane pins, which its shift mode times
+through the lanes' views. The slew limit is the Liberty's 320 ps, and the
+sign-off ``electrical`` check found no pin over it in either mode.
+
+Port reference and flat timing
+------------------------------
+
+Flat timing now reads the top's stand-alone SDC of the hand-off, whose port
+delays name the reference pin chosen at the top, and judges paths from the
+inputs and to the outputs as well as between registers. Clean-1 and clean-2 read the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Registers setup / hold (ps)
+     - Inputs setup / hold (ps)
+     - Outputs setup / hold (ps)
+   * - func, SS
+     - +28.2 / +31.4
+     - +34.5 / +77.9
+     - +122.5 / +61.5
+   * - func, FF
+     - +425.5 / +11.6
+     - +246.3 / +30.5
+     - +321.2 / +21.3
+   * - shift, SS
+     - +473.7 / +31.4
+     - +716.7 / +51.1
+     - +4832.5 / +61.5
+   * - shift, FF
+     - +731.8 / +11.6
+     - +831.6 / +26.7
+     - +5166.2 / +21.3
+
+The top's own sign-off reads +52.6 ps of output hold at FF. The flat
+reading is 31.3 ps lower. The hand-off SDC takes one reference pin for all
+corners, chosen with the three corners loaded in one session, where
+sign-off picks one per corner on its own extraction, and the top's clock
+tree sees the lanes' clock inputs as their views' pin capacitance at the
+top and as the lanes' trees when flat. The hierarchical margin covers that
+spread. ``make check-flat-fails`` feeds the flat run SDC with a 300 ps
+output hold on the grid streams and sees it fail::
+
+    flat func FF outputs: hold -276.5 ps
+    flat timing: FAIL
+
+Configuration transfer
+----------------------
+
+The ``resets`` run failed on its new scenario of both resets with the APB
+reset's first edge two to four ``core_clk`` edges after the core's release
+(six grid mismatches, ``tb/README.rst``). After the change to
+``prm_cfg_cdc`` and the register file (commit 2bea265) the run passes, and
+the mutant checks at the top caught 26 of 30 over all modules and 19 of 20
+in control logic.
+
+Continuous integration
+----------------------
+
+CI now proves the placed lane's netlist equal to the RTL at ``scan_en`` =
+0 (``make eq-lane-placed``). The first two CI runs of the new target
+failed, the first because its rules named the lane's folder before it was
+defined (``No rule to make target '/place.odb'``), the second because its
+stamp hashed the folder of synthesis stages. The third passed in 13 min 13 s
+on a fresh clone with an empty ``HOME``.
+
+Clean runs
+----------
+
+Both clean runs built every level from the RTL in a fresh clone with an
+empty build folder (``make signoff``), and ``make`` ended with exit 2 in
+each, on the ECO lane's utilization alone in clean-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - clean-1 (0d08df2)
+     - clean-2 (baf675a)
+   * - ``prm_lane-base``
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed
+   * - ``prm_top-base``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+   * - ``prm_lane-eco``
+     - SIGNOFF FAIL on setup (-14.4 ps)
+     - SIGNOFF PASS, 29 passed
+   * - ``prm_top-eco``
+     - SIGNOFF FAIL on the lanes' minimum period and ``levels``
+     - SIGNOFF PASS, 31 passed
+   * - own checks
+     - all pass but the ECO lane's utilization (53.54%)
+     - all pass but the ECO lane's utilization (53.60%)
+
+The own checks of clean-2: scan shift through the lane's 8 chains (5,623
+flops) and the top's 52 (40,732 flops) passed, no control output was unknown
+after reset (RTL top and lane netlist), the routed lane holds 51.97% of its
+core, the grid read takes at most 5 cycles, flat timing passed in both modes
+at SS and FF (table above), SLVT is 8.4% of the
+lane's cells and 5.9% of the top's, the derived kit passed its check, and no
+withdrawn cell is left in the six netlists of the ECO, whose 14 SRAMs stand
+as frozen. The ECO lane holds 53.60% and misses its window, which
+``signoff/pending`` lists. Verdict lines are in ``runs/signoff_lane.txt``,
+``signoff_top.txt``, ``signoff_lane_eco.txt`` and ``signoff_top_eco.txt``,
+and the figures in ``runs/signoff.csv``.
