@@ -10,10 +10,12 @@ at 10 ns in functional mode, and both clocks at 10 ns in scan shift. What
 the ports carry is defined in the interface document, and the function
 behind them in the specification.
 
-The figures below name the run they come from. Runs lane-route-4 and
-top-route-2 are the frozen design, both signed off, and their sign-off
-records hold the verdict lines. The hand-off views are written from the
-final databases of these two runs by ``make handoff``.
+The figures below name the run they come from. All were made by the clean
+run clean-2, a ``make signoff`` in a fresh clone of commit baf675a. Runs
+lane-route-5 and top-route-3 are the frozen design, both signed off, and
+runs eco-lane-3 and eco-top-3 are the kit-update ECO on their databases.
+The hand-off views are written from the final databases of these runs by
+``make handoff``.
 
 Outline
 -------
@@ -40,7 +42,7 @@ Outline
 The channels, the side margins and the gaps above and below the lanes hold
 no rows and carry hard placement blockages. The outline, lane origins and
 channel width are those of the final DEF and the floorplan log of run
-top-route-2.
+top-route-3.
 
 Pins
 ----
@@ -94,51 +96,34 @@ Clocks
      - 943 ps
      - 10 ns
      - 30 ps setup, 8 ps hold
-     - 564.8 / 422.1 / 337.7 ps
+     - 578.2 / 430.3 / 342.5 ps
    * - ``apb_clk``
      - 10 ns
      - 10 ns
      - 30 ps setup, 8 ps hold
-     - 266.8 / 200.1 / 161.5 ps
+     - 283.7 / 210.3 / 167.8 ps
 
 ``apb_clk`` is asynchronous to ``core_clk`` in both modes. The latencies are
 the mean arrival at the top's own registers in the sign-off of run
-top-route-2, which also measured 16.3 ps of skew among the top's port
-registers on ``core_clk`` at SS (limit 47 ps) and 27.9 ps of clock-pin slew
+top-route-3, which also measured 17.1 ps of skew among the top's port
+registers on ``core_clk`` at SS (limit 47 ps) and 27.4 ps of clock-pin slew
 at TT (limit 60 ps). The block's clock trees are built, so the chip times the
 block with propagated clocks and sets no network latency for it.
 
 ``core_clk`` enters at the west end of the strip, runs along the strip to
 its middle and feeds a balanced tree with one tap at each lane's clock pin,
 in the middle of the lane's south edge. Each lane pin is driven early by the
-lane's insertion delay, 217.2 ps at SS and 144.8 ps at FF in the lane's
-timing views (clock tree stage of run top-route-2). On the final database of
-top-route-2 with the hand-off SPEF the lane pins see:
+lane's insertion delay, which the clock tree stage of run top-route-3 read
+from the lane's timing views as 219.6 ps at SS and 146.6 ps at FF.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Arrival at the six lane pins
-     - Mean at the top's own registers
-   * - SS
-     - 342.4 to 359.1 ps
-     - 557.8 ps
-   * - TT
-     - 259.7 to 274.9 ps
-     - 414.7 ps
-   * - FF
-     - 209.6 to 223.5 ps
-     - 330.4 ps
-
-Inside the lane the registers follow the pin by a mean of 238.2 ps at SS,
-184.1 ps at TT and 153.7 ps at FF, measured on the final database of run
-lane-route-4 with the hand-off SPEF and with the driving cell that the lane
-SDC puts on ``core_clk``. The sum puts the lanes' registers 23 to 47 ps
-after the top's mean, the most for lane 0 at FF. It counts the driving cell
-and so overstates the lag. The lane port budget allows 47 ps between the
-two means. The six lanes' means differ from one another by up to 17 ps at
-SS.
+Inside the lane the registers follow the pin by a mean of 237.5 ps at SS,
+183.8 ps at TT and 153.7 ps at FF in the sign-off of run lane-route-5, which
+counts the driving cell that the lane SDC puts on every input, ``core_clk``
+included. The lane's port registers lie within 20.4 ps of that mean at SS.
+The lane port budget allows 47 ps between the mean of the lanes' registers
+and that of the top's own. The arrival at the six lane pins was not
+measured on the databases of clean-2, so the lag of the lanes' registers
+behind the top's mean is not given here.
 
 Resets
 ------
@@ -206,34 +191,44 @@ Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output loads 4 fF.
 Every top port is registered inside the top, and no port path reaches a
 lane register. The scan inputs are held low in functional mode. In shift
 mode ``scan_en`` is timed as data with 200 ps against each clock, as the
-specification's section Constraints gives.
+specification, section Constraints, gives.
 
 Port delays count from the clock arrival at one register of the top, the one
 nearest the mean of the top's own registers at every corner, as defined in
 the specification, section Port timing reference. The hand-off SDC names
 that register's clock pin as the ``-reference_pin`` of every port delay, so
 that the chip and the flat timing of the top count the port delays from the
-same point. On the frozen design the reference pins are:
+same point. The hand-off of clean-2 names these pins, with the offsets from
+the mean on the hand-off SPEF:
 
 .. list-table::
    :header-rows: 1
 
-   * - Level, clock
+   * - Design, level, clock
      - Reference pin
      - Offset from the mean, SS / TT / FF
-   * - top, ``core_clk``
-     - ``u_reset_tree.unit_rst_n[3]$_DFF_P_/CLK``
-     - +1.0 / -0.2 / -1.1 ps
-   * - top, ``apb_clk``
-     - ``u_apb_regs.g_staged[0].staged[16]$_SDFFE_PP0P_/CLK``
-     - -0.5 / +0.5 / +0.8 ps
-   * - lane, ``core_clk``
-     - ``u_input.u_prefetch1.slots[10][1]$_DFFE_PP_/CLK``
+   * - frozen top (top-route-3), ``core_clk``
+     - ``u_cfg_cdc.core_cfg[374]$_DFF_P_/CLK``
+     - 0.0 / +0.1 / 0.0 ps
+   * - frozen top (top-route-3), ``apb_clk``
+     - ``u_apb_regs.committed_cfg[428]$_SDFF_PP0_/CLK``
+     - 0.0 / 0.0 / -0.1 ps
+   * - frozen lane (lane-route-5), ``core_clk``
+     - ``u_rotator.zi[1][15]$_DFF_P_/CLK``
+     - 0.0 / -0.1 / +0.1 ps
+   * - ECO top (eco-top-3), ``core_clk``
+     - ``u_rsv_gen_1.queue[0][65]$_DFFE_PP_/CLK``
      - +0.1 / 0.0 / 0.0 ps
+   * - ECO top (eco-top-3), ``apb_clk``
+     - ``u_apb_regs.g_staged[5].staged[29]$_SDFFE_PP0P_/CLK``
+     - 0.0 / +0.1 / 0.0 ps
+   * - ECO lane (eco-lane-3), ``core_clk``
+     - ``u_input.u_prefetch1.slots[11][1]$_DFFE_PP_/CLK``
+     - 0.0 / 0.0 / +0.1 ps
 
-One pin serves every corner. The sign-off command picks its pin corner by
-corner on its own extraction, so its port slacks can differ from a timing
-run on the hand-off SDC by about 1 ps at the top.
+One pin serves every corner, in both modes. The ECO moved the reference
+pins, so the chip must take the SDC of the design that it integrates. The
+sign-off command picks its own pin corner by corner on its own extraction.
 
 Scan
 ----
@@ -256,18 +251,59 @@ clock gate takes ``scan_en`` as its test enable. No chain crosses clocks.
    * - 3 in the top
      - ``scan_in[50:48]``, ``scan_out[50:48]``, west edge
      - ``core_clk``
-     - 1716, 1716 and 1717
+     - 1882
    * - 1 in the top
      - ``scan_in[51]``, ``scan_out[51]``, west edge
      - ``apb_clk``
-     - 1349
+     - 1348
 
-The chain lengths are those that the scan shift checks counted on the
-routed databases, as the project overview records in its section Targets
-and results. ``scan_en`` is 0 in functional mode. In shift mode both clocks
-run at 10 ns, and ``scan_en`` reaches every flop of the top and of the six
-lanes through its own buffer tree, with a driver in the north band above
-each lane.
+The chain lengths are those that the scan shift checks of clean-2 counted
+on the routed databases of lane-route-5 and top-route-3, where every chain
+shifted correctly. ``scan_en`` is 0 in functional mode. In shift mode both
+clocks run at 10 ns, and ``scan_en`` reaches every flop of the top and of
+the six lanes through its own buffer tree, with a driver in the north band
+above each lane. The tree is timed from the pin to the SE pin of every scan
+flip-flop and clock gate, setup at SS and hold at FF. The lane takes
+``scan_en`` between 0 and 2000 ps after the top's mean register arrival,
+a window derived in the specification, section Scan enable.
+``make report-scan-enable`` read on the frozen design of clean-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Endpoints
+     - Worst slack
+     - Tree delay from the pin
+     - Largest slew
+     - Run
+   * - lane, SS (setup)
+     - 5951
+     - +7067.4 ps
+     - 152.6 to 764.3 ps
+     - 170.9 ps
+     - lane-route-5
+   * - lane, FF (hold)
+     - 5951
+     - +35.9 ps
+     - 78.1 to 383.5 ps
+     - 83.9 ps
+     - lane-route-5
+   * - top, SS (setup)
+     - 7206
+     - +7504.9 ps
+     - 193.6 to 1476.8 ps
+     - 165.9 ps
+     - top-route-3
+   * - top, FF (hold)
+     - 7206
+     - +34.1 ps
+     - 97.4 to 713.1 ps
+     - 131.0 ps
+     - top-route-3
+
+The top's endpoints include the six lane pins, which it times through the
+lanes' views. The slew limit on the tree is the Liberty's 320 ps.
 
 Power
 -----
@@ -320,26 +356,26 @@ lane and 1.4% to the top.
      - 0.6%
      - 0.546% (3.82 mV)
      - 0.478% (3.34 mV)
-     - lane-route-4
+     - lane-route-5
    * - top
      - 1.4%
-     - 0.650% (4.55 mV)
-     - 0.964% (6.75 mV)
-     - top-route-2
+     - 0.711% (4.98 mV)
+     - 1.036% (7.25 mV)
+     - top-route-3
    * - top with the drop along the lanes' M7 straps
      - 1.4%
-     - 0.818%
-     - 1.211%
-     - derived in the specification, section Power
+     - 0.879%
+     - 1.283%
+     - top-route-3, derived in the specification, section Power
    * - both levels
      - 2%
-     - 1.36%
-     - 1.69%
-     - sum of the two rows above
+     - 1.43%
+     - 1.76%
+     - sum of the lane row and the row above
 
-The block draws 387 mW at TT on the sustained workload (sign-off of run
-top-route-2), of which 377.6 mW are the six lanes at 62.94 mW each (run
-lane-route-4).
+The block draws 388.0 mW at TT on the sustained workload (sign-off of run
+top-route-3), of which 377.6 mW are the six lanes at 62.94 mW each
+(sign-off of run lane-route-5).
 
 Timing views
 ------------
@@ -372,9 +408,12 @@ The lane's views hold the lane as seen from its pins, its clock insertion
 delay included, and the top's views hold the whole block with its six
 lanes.
 
-The timing of the frozen design, in the sign-off of each level and in flat
-timing of the top with the six routed lanes' netlists (register to register,
-both modes), is:
+The timing of the frozen design is given below from the sign-off of each
+level and from flat timing of the top with the six routed lanes' netlists.
+Flat timing reads the top's stand-alone SDC of the hand-off and the
+sign-off extraction of both levels, in both modes, and judges the paths
+from the inputs and to the outputs as well as those between registers.
+Setup is read at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -384,17 +423,35 @@ both modes), is:
      - Worst hold
      - Run
    * - lane sign-off
-     - +38.5 ps
-     - +7.8 ps
-     - lane-route-4
+     - +31.3 ps
+     - +11.6 ps
+     - lane-route-5
    * - top sign-off, lanes by their views
-     - +40.8 ps
-     - +5.9 ps
-     - top-route-2
-   * - flat, top with six lanes
-     - +38.3 ps
-     - +5.9 ps
-     - top-route-2 with lane-route-4
+     - +36.6 ps
+     - +17.8 ps
+     - top-route-3
+   * - top sign-off, to the outputs
+     - +169.1 ps
+     - +52.6 ps
+     - top-route-3
+   * - flat, between registers
+     - +28.2 ps
+     - +11.6 ps
+     - clean-2, top-route-3 with lane-route-5
+   * - flat, from the inputs
+     - +34.5 ps
+     - +26.7 ps (shift), +30.5 ps (func)
+     - clean-2, top-route-3 with lane-route-5
+   * - flat, to the outputs
+     - +122.5 ps
+     - +21.3 ps
+     - clean-2, top-route-3 with lane-route-5
+
+Flat output hold reads 31.3 ps less than the top's sign-off. The hand-off
+SDC counts the port delays from one reference pin for all corners, where
+sign-off picks one per corner on its own extraction. The top's clock tree
+also sees each lane's clock input as the pin capacitance of its view in
+sign-off, and as the lane's whole tree in flat timing.
 
 The top's timing model leaves out the exceptions with ``-to``, which are
 the crossings between ``core_clk`` and ``apb_clk``. Paths between the two
@@ -444,14 +501,16 @@ level's three SPEF files are therefore one extraction, made by the
 finishing stage of the layout, and the manifest shows equal sums for them.
 The sign-off command extracts again from the same rules with its own via
 resistances, and on that extraction the mean ``core_clk`` arrival at the
-top's registers is 564.8 ps at SS against 557.8 ps with the hand-off SPEF.
+top's registers of top-route-3 is 578.2 ps at SS against 572.6 ps with the
+hand-off SPEF.
 
 The stand-alone SDC is written from the final database with every corner
 loaded and the clock tree built. It has every reference pin and case
-analysis resolved and sources nothing. ``make handoff-sdc`` checks each file
+analysis resolved and sources nothing. ``make handoff`` checks each file
 by reading it back in a fresh session and comparing the worst slack of
 every endpoint of a port path, by corner and delay, with that of the
-project SDC. On the frozen design no slack differed:
+project SDC. In the hand-off of clean-2 no slack differed, in the frozen
+design or in the ECO, on the same number of paths for both:
 
 .. list-table::
    :header-rows: 1
@@ -469,15 +528,16 @@ project SDC. On the frozen design no slack differed:
      - 8514
      - 0.000 ps
    * - ``prm_top_shift.sdc``
-     - 49,038
+     - 52,062
      - 0.000 ps
 
 The shift files were written from the shift constraints in which
 ``scan_en`` is timed as data.
 
 ``make handoff-sdc-fails`` removes the reference pins from a copy of the
-lane's functional SDC, as if it had been written before the tree, and the
-read-back then rejects all 3174 paths, by up to 259.7 ps.
+lane's functional SDC, as if it had been written before the tree, and
+expects the read-back to reject it. It was not run on the hand-off of
+clean-2.
 
 Kit-update ECO
 --------------
@@ -487,13 +547,146 @@ INVxp33 in every Vt and raises the wire capacitance per unit length by 10%
 on M1 to M4 and by 6% on M5 to M7, for estimation and extraction alike. The
 ECO works on the frozen databases, keeps the lane outline, pins and macro
 placement, and is held to the same limits. The specification, section
-Kit-update ECO, describes it.
+Kit-update ECO, describes it. Its runs in clean-2 are eco-lane-3 on the
+database of lane-route-5 and eco-top-3 on that of top-route-3, which is timed
+with the views of the ECO lane.
 
-No ECO database exists yet, so ``build/handoff/eco`` has not been written
-and ``make handoff`` stops at the first missing input of the ECO with its
-name. The ECO's slack, drop, withdrawn-cell count and frozen-placement
-comparison will be taken from its run records once its runs are made.
-Until then every figure in these notes is that of the frozen design.
+Each withdrawn cell is replaced by allowed cells of the same Vt:
+
+- FAx1 by an XOR2x2 of A and B, an XNOR2x2 of that and CI for SN, and an
+  AOI22x1 for CON.
+- MAJx2 by a NAND2x1 of a NAND2x1 (A, B) and an OAI21x1 (A, B, C).
+- INVxp33 by INVx1, which has the same size and pin shapes that contain the
+  old ones, so it is swapped in place and keeps its wires.
+
+Where an output's only load is an inverter, the complementary gate
+(XOR2x2, AO22x1 or AND2x2) drives the inverter's output net and the
+inverter is removed. Every mapping was proved by truth table against the
+installed and the updated Liberty before the edit. The frozen databases
+held no HAxp5, MAJIxp5 or MAJx3, and the lane no INVxp33.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell replaced
+     - LVT
+     - RVT
+     - SLVT
+     - Inverters removed
+   * - lane (eco-lane-3)
+     - FAx1
+     - 1,358
+     - 288
+     - 109
+     - 783
+   * - lane (eco-lane-3)
+     - MAJx2
+     - 81
+     - 29
+     - 12
+     - 9
+   * - top (eco-top-3)
+     - FAx1
+     - 3
+     - 25
+     - 4
+     - 4
+   * - top (eco-top-3)
+     - INVxp33
+     - 11
+     - 3,160
+     - 0
+     - none
+
+The new wires and the scaled capacitance raise the total wire capacitance of
+the sign-off extraction from 41.99 pF (lane-route-5) to 47.01 pF (eco-lane-3)
+in the lane and from 48.71 pF (top-route-3) to 53.21 pF (eco-top-3) at the
+top. The ECO's hand-off SPEF carries the updated capacitance, and the ECO
+lane's timing views are written from the updated kit's Liberty.
+
+Both levels were then repaired incrementally at the updated corners, and
+the changed nets were routed again with no routing violation. The sign-off
+command passed both ECO variants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``prm_lane-eco`` (eco-lane-3)
+     - ``prm_top-eco`` (eco-top-3)
+   * - verdict
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 31 checks passed
+   * - setup at SS
+     - +36.1 ps
+     - +31.2 ps
+   * - hold at FF
+     - +11.9 ps
+     - +13.6 ps
+   * - output hold at FF
+     - +60.3 ps
+     - +52.6 ps
+   * - static drop, VDD / VSS
+     - 0.546% / 0.478% (limit 0.6%)
+     - 0.723% / 1.065% (limit 1.4%)
+   * - port register skew at SS, ``core_clk``
+     - 20.8 ps
+     - 16.8 ps
+   * - clock-pin slew at TT
+     - 32.5 ps
+     - 28.1 ps
+   * - power at TT on the workload
+     - 63.37 mW
+     - 390.9 mW
+   * - cells added, removed, resized, moved
+     - 5,528, 2,669, 408, 15
+     - 555, 36, 3,218, 0
+   * - nets routed again
+     - 10,015
+     - 1,257
+
+The drop along the lanes' M7 straps was derived for the frozen design only.
+Added to the ECO's drops, the frozen strap figures (0.168% and 0.247%, from
+the specification, section Power) give 1.44% on VDD and 1.79% on VSS for
+the two levels, within the 2% per rail. This sum is an estimate, because
+the ECO lane draws 63.37 mW where the strap figures assume 62.94 mW.
+
+The two results that the ECO must show were measured on clean-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Check
+     - Outcome
+   * - no withdrawn cell in any netlist
+     - ``make check-eco-withdrawn`` on the routed DEF, the replaced
+       synthesis netlist and the hand-off netlist of each ECO level
+     - none of the six cells in the 6 netlists
+   * - lane outline, pins and macro placement as frozen
+     - the ``frozen`` check of the sign-off command, and
+       ``make check-eco-macros``
+     - no change of outline, pins, pin order, ports or M7 in the lane, nor
+       of outline, pins, pin order, ports, M8 or M9 at the top, and the 14
+       SRAMs with the frozen name, master, place and orientation
+
+The ECO lane misses one target. Its routed utilization is 53.60% (14,045 of
+26,204 um2, fill left out) against 52% within one point, so
+``make check-eco-util-lane`` fails and ``make signoff`` of clean-2 ended
+with an error after every other check had passed. A full adder takes 14
+sites and its replacement 32, and the outline may not change. The miss is
+listed in ``signoff/pending``, and the run record Kit update ECO, lane gives
+the trials that did not meet it.
+
+Flat timing, the scan shift simulation, the four-state reset simulation and
+the ``scan_en`` report were run on the frozen design only, not on the ECO.
+
+The ECO's hand-off views are in ``build/handoff/eco``, with the same files
+as those of the frozen design, written from the final databases of
+eco-lane-3 and eco-top-3. Their Liberty views and SPEF come from the
+updated kit, and their netlists are among those that the withdrawn-cell
+check read. A chip built with the ECO takes every view from this folder.
 
 Estimates
 ---------
@@ -507,5 +700,3 @@ The following figures rest on models rather than on the layout alone:
   simulation without cell delays, so glitch power is left out.
 - The drop along the lanes' M7 straps, which neither level's analysis
   counts. The specification derives it from the lane's via currents.
-- The lag of the lanes' registers behind the top's mean, which adds two
-  analyses and counts the lane SDC's driving cell.
