@@ -167,3 +167,14 @@ as frozen. The ECO lane holds 53.60% and misses its window, which
 ``signoff/pending`` lists. Verdict lines are in ``runs/signoff_lane.txt``,
 ``signoff_top.txt``, ``signoff_lane_eco.txt`` and ``signoff_top_eco.txt``,
 and the figures in ``runs/signoff.csv``.
+
+Hand-off
+--------
+
+``make handoff`` on the build of clean-2 wrote both designs' views, 22
+files each with ``MANIFEST.txt`` (size and sha256 of each file, and notes):
+GDS and LEF of both levels, the Liberty views of both levels at SS, TT and
+FF (every one with timing arcs on ``scan_en``), the netlists, SPEF per
+corner (one extraction per level, since the kit has one rule set), and the
+stand-alone SDC per mode. The ECO's GDS is 70.4 MB for the lane and 141.8 MB
+for the top, and the ECO lane's abstract equals the frozen one.
