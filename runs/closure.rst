@@ -178,3 +178,28 @@ FF (every one with timing arcs on ``scan_en``), the netlists, SPEF per
 corner (one extraction per level, since the kit has one rule set), and the
 stand-alone SDC per mode. The ECO's GDS is 70.4 MB for the lane and 141.8 MB
 for the top, and the ECO lane's abstract equals the frozen one.
+
+Release runs
+------------
+
+The sign-off command's release runs (``signoff run ... --release``) on the
+build of clean-2 apply the release bars, with every check and the record
+compared to ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Verdict
+   * - ``prm_lane-base``
+     - SIGNOFF PASS, 29 passed
+   * - ``prm_lane-eco``
+     - SIGNOFF PASS, 30 passed
+   * - ``prm_top-base``
+     - SIGNOFF PASS, 31 passed
+   * - ``prm_top-eco``
+     - SIGNOFF PASS, 32 passed
+
+The release bars do not judge the project's own checks, so the ECO lane's
+utilization miss in ``signoff/pending`` still keeps Release 1.0 from being
+signed off.
