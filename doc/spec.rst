@@ -571,7 +571,7 @@ for it.
      - 8427
    * - 2 layer-buffer macros, 16.72 x 21.60
      - 722
-   * - 22,749 cells at ``ROT_COEF_W`` = 16, synthesized (measured)
+   * - 22,749 cells at ``ROT_COEF_W`` = 16, synthesized (measured, run synth-w12-w16)
      - 3393
    * - clock tree, setup repair and hold buffers, 25% (estimate)
      - 850

@@ -64,6 +64,21 @@ The top's endpoints include the six lane pins, which its shift mode times
 through the lanes' views. The slew limit is the Liberty's 320 ps, and the
 sign-off ``electrical`` check found no pin over it in either mode.
 
+Trial builds
+------------
+
+Before the clean runs the changes were tried on trial builds in the shared
+build folder. Run lane-trial-se (the lane with ``scan_en`` timed) closed at
++20.6 ps of setup on the flow's extraction and +31.3 ps and +11.6 ps of hold
+in the sign-off command's timing groups, with the one hold miss repaired.
+Run top-trial-se on its views found the false paths refused (``constrained``
+and ``exceptions`` failed), and a rehearsal of ``make signoff`` at commit
+f2e661b found the 10 ns bound that followed refused (``sdc``).
+Run top-trial-cdc, with the configuration-transfer fix and the crossing
+bounds starting at the registers, passed the ``crossings``, ``sdc``,
+``exceptions``, ``constrained`` and ``slack`` checks at +37.9 ps of setup
+and +17.9 ps of hold. Only the checks named were run on these trials.
+
 Port reference and flat timing
 ------------------------------
 

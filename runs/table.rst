@@ -236,3 +236,67 @@ Records of the runs marked with a name are in this folder.
      - 0
      - die 633.7 x 307.8
      - eco_top.rst, signoff_top_eco.txt
+
+   * - lane-trial-se
+     - lane
+     - 2f90955
+     - trial lane with scan_en timed in shift: routed, filled, views; sign-off timing groups pass
+     - +31.3 (sign-off), +20.6 (flow)
+     - 0
+     - +11.6
+     - 0 after repair
+     - 0
+     - core 95.148 x 275.4, 51.97% utilization
+     - closure.rst
+
+
+   * - top-trial-se
+     - top
+     - 2f90955, f2e661b
+     - trial top on lane-trial-se: routed; sign-off constrained and exceptions FAIL with false paths on scan_en; the 10 ns bound that followed failed sdc in a rehearsal of make signoff at f2e661b
+     - +25.5 (sign-off)
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - closure.rst
+
+
+   * - top-trial-cdc
+     - top
+     - 2bea265, f5252bb
+     - trial top with the configuration-transfer fix and register-based crossing bounds: routed; sign-off crossings, sdc, exceptions, constrained, slack PASS
+     - +37.9 (sign-off)
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - closure.rst
+
+
+   * - eco-lane-trial-xp5
+     - lane
+     - c6951ea (mapping changed in a scratch copy)
+     - ECO on lane-trial-se with the kit's smallest adder gates: routed, filled; not kept
+     - -57.0 (flow)
+     -
+     - +12.0
+     - 0
+     - 0
+     - 52.88% utilization
+     - eco_lane.rst
+
+
+   * - eco-lane-trial-nand
+     - lane
+     - baf675a (in a scratch copy before the commit)
+     - ECO on lane-trial-se with NAND/OAI majority gates and two setup repairs: routed, filled; became eco-lane-3
+     - +29.6 (flow)
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 53.60% utilization
+     - eco_lane.rst
