@@ -116,27 +116,44 @@ check-util-fails: build/lane/final.odb scripts/utilization.tcl
 
 # flat timing of the top with the six routed lanes, from the netlists and
 # parasitics that the sign-off runs of both levels write, against the top's
-# stand-alone constraints of the hand-off
+# stand-alone constraints of the hand-off, for the frozen design and the ECO
 FLAT_LANE_OUT ?= build/signoff/prm_lane-base
 FLAT_TOP_OUT ?= build/signoff/prm_top-base
 FLAT_SDC_DIR ?= build/handoff/base/sdc
+FLAT_ECO_LANE_OUT ?= build/signoff/prm_lane-eco
+FLAT_ECO_TOP_OUT ?= build/signoff/prm_top-eco
+FLAT_ECO_SDC_DIR ?= build/handoff/eco/sdc
 FLAT_RUNS = func.SS func.FF shift.SS shift.FF
 
-.PHONY: check-flat check-flat-fails
+.PHONY: check-flat check-flat-eco check-flat-fails
 
 check-flat: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).passed)
+check-flat-eco: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat_eco/$(run).passed)
+
+# $(1) mode, $(2) corner, $(3) constraints folder, $(4) cell libraries,
+# $(5) lane sign-off folder, $(6) top sign-off folder, $(7) log
+define flat_timing
+	mkdir -p $(dir $(7))
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3)/prm_top_$(1).sdc \
+	    FLAT_LIBS="$(4) $(KIT_SRAM_LIBS)" \
+	    FLAT_LANE_NETLIST=$(5)/layout/final.v FLAT_TOP_NETLIST=$(6)/layout/final.v \
+	    FLAT_LANE_SPEF=$(5)/parasitics/$(2).spef FLAT_TOP_SPEF=$(6)/parasitics/$(2).spef \
+	    $(PNR) -threads 4 -exit scripts/flat_timing.tcl 2>&1 | tee $(7)
+	grep -q '^flat timing: passed' $(7)
+endef
+
+flat_mode = $(word 1,$(subst ., ,$(1)))
+flat_corner = $(word 2,$(subst ., ,$(1)))
 
 $(CHECKS)/flat/%.passed: scripts/flat_timing.tcl $(FLAT_SDC_DIR)/prm_top_func.sdc $(FLAT_SDC_DIR)/prm_top_shift.sdc FORCE
-	mkdir -p $(@D)
 	rm -f $@
-	FLAT_MODE=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
-	    FLAT_SDC=$(FLAT_SDC_DIR)/prm_top_$(word 1,$(subst ., ,$*)).sdc \
-	    FLAT_LIBS="$(KIT_LIBS_$(word 2,$(subst ., ,$*))) $(KIT_SRAM_LIBS)" \
-	    FLAT_LANE_NETLIST=$(FLAT_LANE_OUT)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v \
-	    FLAT_LANE_SPEF=$(FLAT_LANE_OUT)/parasitics/$(word 2,$(subst ., ,$*)).spef \
-	    FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(word 2,$(subst ., ,$*)).spef \
-	    $(PNR) -threads 4 -exit scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat/$*.log
-	grep -q '^flat timing: passed' $(CHECKS)/flat/$*.log
+	$(call flat_timing,$(call flat_mode,$*),$(call flat_corner,$*),$(FLAT_SDC_DIR),$(KIT_LIBS_$(call flat_corner,$*)),$(FLAT_LANE_OUT),$(FLAT_TOP_OUT),$(CHECKS)/flat/$*.log)
+	touch $@
+
+# the ECO on the updated kit's cells
+$(CHECKS)/flat_eco/%.passed: scripts/flat_timing.tcl $(FLAT_ECO_SDC_DIR)/prm_top_func.sdc $(FLAT_ECO_SDC_DIR)/prm_top_shift.sdc FORCE
+	rm -f $@
+	$(call flat_timing,$(call flat_mode,$*),$(call flat_corner,$*),$(FLAT_ECO_SDC_DIR),$(KIT_UPDATE_LIBS_$(call flat_corner,$*)),$(FLAT_ECO_LANE_OUT),$(FLAT_ECO_TOP_OUT),$(CHECKS)/flat_eco/$*.log)
 	touch $@
 
 # The check must fail on constraints whose grid outputs must hold 300 ps
@@ -169,11 +186,15 @@ check-read-latency-fails:
 	grep -q '^READ LATENCY FAIL' $(CHECKS)/read_latency/fails.log
 
 # SLVT share of the final netlists that sign-off writes
-.PHONY: check-vt-final
+.PHONY: check-vt-final check-vt-final-eco
 
 check-vt-final:
 	$(TCLSH) scripts/vt_share.tcl $(FLAT_LANE_OUT)/layout/final.v -slvt_limit $(SLVT_LIMIT)
 	$(TCLSH) scripts/vt_share.tcl $(FLAT_TOP_OUT)/layout/final.v -slvt_limit $(SLVT_LIMIT) -async_scope '$(TOP_ASYNC_SCOPE)'
+
+check-vt-final-eco:
+	$(TCLSH) scripts/vt_share.tcl $(FLAT_ECO_LANE_OUT)/layout/final.v -slvt_limit $(SLVT_LIMIT)
+	$(TCLSH) scripts/vt_share.tcl $(FLAT_ECO_TOP_OUT)/layout/final.v -slvt_limit $(SLVT_LIMIT) -async_scope '$(TOP_ASYNC_SCOPE)'
 
 # scan_en tree figures for the run records, shift mode, both levels
 .PHONY: report-scan-enable
