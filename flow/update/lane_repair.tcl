@@ -38,6 +38,73 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # A second call reached 34 ps further than the first, which stops at sizing.
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $lane_eco_hold_margin
+
+# area recovery
+# The replacement gates take 1.7 points of utilization that the fixed outline
+# lacks. Logic gates with setup slack to spare take the smallest size of their
+# function, and the repairs below give speed back where a path needs it.
+# Buffers, inverters and cells on clock paths keep their size, since their
+# loads and the tree's balance set it. The xp5 and xp67 sizes, which the flow
+# otherwise bars to ease routing, are allowed here, and xp33 stays barred.
+set eco_recovery_slack 25
+set eco_small_cells {*xp*_ASAP7* *x1p*_ASAP7*}
+set eco_barred_cells {*xp33*_ASAP7*}
+unset_dont_use [get_lib_cells $eco_small_cells]
+set_dont_use [get_lib_cells $eco_barred_cells]
+set cells_by_family {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^([A-Za-z0-9]+?)(x[0-9p]+f?|xp[0-9]+)(DC)?_ASAP7_75t_(R|L|SL)$} [$master getName] -> family size dc vt]} {
+      dict lappend cells_by_family $family,$vt $master
+    }
+  }
+}
+
+set downsized 0
+set recovered 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+  if {[regexp {^(SDF|DFF|ICG|BUF|INV|HB|TAP)} $name]} continue
+  if {![regexp {^([A-Za-z0-9]+?)(x[0-9p]+f?|xp[0-9]+)(DC)?_ASAP7_75t_(R|L|SL)$} $name -> family size dc vt]} continue
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[llength [get_property $pin clocks]] > 0} {
+      set slack -1e9
+      break
+    }
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "INF" && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  if {$slack < $eco_recovery_slack} continue
+  set smallest $master
+  foreach candidate [dict get $cells_by_family $family,$vt] {
+    set candidate_name [$candidate getName]
+    if {[$candidate getWidth] >= [$smallest getWidth] || [string match $eco_barred_cells $candidate_name]} continue
+    set candidate_cell [sta::find_liberty_cell $candidate_name]
+    if {$candidate_cell eq "NULL" || $candidate_cell eq ""} continue
+    if {[sta::equiv_cells [sta::find_liberty_cell $name] $candidate_cell]} {
+      set smallest $candidate
+    }
+  }
+  if {$smallest eq $master} continue
+  set recovered [expr {$recovered + ([$master getWidth] - [$smallest getWidth]) * [$master getHeight]}]
+  replace_cell [$inst getName] [$smallest getName]
+  incr downsized
+}
+set dbu [$block getDefUnits]
+puts [format "recovery: %d cells downsized, %.1f um2" $downsized [expr {$recovered / $dbu / $dbu}]]
+
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $lane_eco_hold_margin
+repair_design
 set moving [eco_changed_cells $block $masters]
 puts "repair: [llength $moving] cells added or resized"
 eco_legalize $block $moving
