@@ -60,8 +60,10 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 
-set downsized 0
-set recovered 0.0
+# Candidates are chosen on the timing before any change and downsized
+# together, since a choice one at a time on the changing timing took a third
+# less area out.
+set downsizing {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -92,13 +94,19 @@ foreach inst [$block getInsts] {
       set smallest $candidate
     }
   }
-  if {$smallest eq $master} continue
+  if {$smallest ne $master} {
+    lappend downsizing $inst $smallest
+  }
+}
+
+set recovered 0.0
+foreach {inst smallest} $downsizing {
+  set master [$inst getMaster]
   set recovered [expr {$recovered + ([$master getWidth] - [$smallest getWidth]) * [$master getHeight]}]
   replace_cell [$inst getName] [$smallest getName]
-  incr downsized
 }
 set dbu [$block getDefUnits]
-puts [format "recovery: %d cells downsized, %.1f um2" $downsized [expr {$recovered / $dbu / $dbu}]]
+puts [format "recovery: %d cells downsized, %.1f um2" [expr {[llength $downsizing] / 2}] [expr {$recovered / $dbu / $dbu}]]
 
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
