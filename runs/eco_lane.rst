@@ -259,3 +259,57 @@ M7, and counted 5,528 cells added, 2,669 removed, 408 resized, 15 moved and
 workload takes 63.37 mW, port skew is 20.7 ps and clock slew 32.5 ps.
 Utilization stays the one miss, at 53.60%.
 
+
+Area recovery
+-------------
+
+A fifth attempt at the utilization miss sizes down after the repair instead
+of mapping small. Once setup and hold are repaired, every logic gate whose
+outputs keep 25 ps of setup slack takes the smallest cell of its function
+and Vt, the xp5 and xp67 sizes included, and the design, setup and hold
+repairs run again. Buffers, inverters and cells on clock paths keep their
+size. The first version chose the gates one at a time on the changing
+timing and stopped at 4,597 gates (166.8 um2) and 52.96%, inside the window
+by 0.04 points. Choosing all of them on the timing before the change took
+6,593 gates and 244.5 um2 out, and the repairs gave 791 of them speed back.
+
+Run eco-lane-trial-recovery (commit eb2fb47) applied the stage to a copy of
+the clean-2 build, from the same edit::
+
+    repair: setup slack -165.84 ps, hold slack 12.03 ps before
+    recovery: 6593 cells downsized, 244.5 um2
+    repair: 7006 cells added or resized
+    reroute: 12003 nets
+    reroute: 0 violations, 0 antenna violations
+    utilization 52.70% (13809 of 26204 um2; fill 11729 um2 left out), target 52.0 +- 1.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - eco-lane-3 (clean-2)
+     - eco-lane-trial-recovery
+   * - utilization (own check)
+     - 53.60%
+     - 52.70%
+   * - setup, func, SS, flow (ps)
+     - +29.6
+     - +27.6
+   * - setup, sign-off (ps)
+     - +36.1
+     - +36.1
+   * - hold, sign-off (ps)
+     - +11.9
+     - +11.8
+   * - cell area, sign-off (um2)
+     - 4,806.7
+     - 4,570
+   * - workload power at TT (mW)
+     - 63.37
+     - 63.07
+
+Most XOR, XNOR and AOI22 gates ended at the smallest size (2,420 XOR2xp5, 1,528 XNOR2xp5
+and 1,348 AOI22xp5). The sign-off command's run on the trial passed every
+group but ``record``, which compares the cell area with the recorded 4,806.7
+um2 of clean-2 and passes once the run is recorded. Its DRC, LVS, gate-level
+simulation and equivalence passed with the small gates.

@@ -300,3 +300,16 @@ Records of the runs marked with a name are in this folder.
      - 0
      - 53.60% utilization
      - eco_lane.rst
+
+
+   * - eco-lane-trial-recovery
+     - lane
+     - eb2fb47 (on a copy of the clean-2 build)
+     - ECO with area recovery after the repair: routed, filled, sign-off passed but for the record of the cell area
+     - +36.1 (sign-off)
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 52.70% utilization
+     - eco_lane.rst
