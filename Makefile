@@ -134,6 +134,7 @@ $(LANE_PLACED_EQ)/passed: $(LANE_PLACED_EQ)/inputs
 # own checks: scan shift and four-state reset
 include tools/sim.mk
 include flow/checks.mk
+include tests/tests.mk
 
 # hand-off views
 include flow/handoff/handoff.mk
