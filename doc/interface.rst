@@ -169,6 +169,21 @@ may receive at most one symbol's beats per 1207 cycles. A carrier that
 receives beats faster back-pressures the input once its lane's buffering
 fills. Any order is mapped correctly.
 
+Input hold-off. Each carrier also queues the start records of a few
+symbols, so the first beat of a symbol can be held at the input until an
+earlier symbol of the same carrier starts mapping. The hold-off is bounded
+for a run of symbols that one carrier sends back to back, which means that
+every beat of the run is valid from the cycle after the carrier's previous
+beat was accepted and no other beat is sent between them. Number the
+symbols of the run from 0. If each has 1 to 12 beats and the carrier's grid
+output has its ready held high during the run, the first beat of symbol m
+(m of 4 or more) is accepted at least 13 - b cycles before the beat of
+k = 0 of symbol m - 4 is taken on the carrier's grid output, where b is the
+number of beats of symbol m - 1. This holds for every carrier in both
+modes, whatever its lane held before the run. The rule does not cover beats
+of other carriers sent between those of the run, which delay them further,
+nor longer symbols, whose beats wait for the layer buffer instead.
+
 Grid outputs
 ------------
 
