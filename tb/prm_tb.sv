@@ -21,6 +21,10 @@ module prm_tb;
   localparam int SWEEP_AHEAD = 4;
   localparam int SATURATE_EXTRA = 100;
   localparam int SATURATE_CARRIER = 3;
+  localparam int HOLD_SYMBOLS = 6;
+  localparam int HOLD_BEATS = 12;
+  localparam int HOLD_LAG = 4;
+  localparam int HOLD_MARGIN = 13;
   localparam int DRAIN_CYCLES = 20000;
   localparam int SET_RESET = 2;
   localparam realtime APB_PERIOD = 10.0;
@@ -184,6 +188,9 @@ module prm_tb;
   int runs_history [$];
   int accepted_beats = 0;
   realtime first_accept_time = -1.0;
+  realtime pick_time = -1.0;
+  realtime last_accept_time = -1.0;
+  int last_accept_dest = -1;
 
   // framing model of each carrier
   logic carrier_open [6];
@@ -226,6 +233,18 @@ module prm_tb;
   int ramp_sides [2][2];
   int mbsfn_checked = 0;
   int mbsfn_reference_checked = 0;
+
+  // input hold-off of back-to-back runs
+  int hold_run [6];
+  realtime hold_run_start [6];
+  int hold_slot [6][HOLD_LAG + 1];
+  int hold_beats [6][HOLD_LAG + 1];
+  realtime hold_accept [6][EXPECT_DEPTH];
+  int hold_bound [6][EXPECT_DEPTH];
+  realtime hold_from [6][EXPECT_DEPTH];
+  realtime ready_low_time [6];
+  int hold_checked = 0;
+  int hold_at_bound = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -590,6 +609,55 @@ module prm_tb;
     if (b.last) close_symbol(c);
   endfunction
 
+  // A run is a carrier's beats sent back to back, each picked at the edge that
+  // accepted the one before, with no other beat between them.
+  function automatic void note_hold_off(beat_t b, logic back_to_back);
+    int c;
+    int i;
+    int lag_slot;
+    int bound;
+    c = int'(b.dest);
+    if (c > 5) return;
+    if (!back_to_back) hold_run[c] = -1;
+    if (!b.user[9]) begin
+      if (hold_run[c] >= 0) hold_beats[c][hold_run[c] % (HOLD_LAG + 1)]++;
+      return;
+    end
+    if (hold_run[c] < 0) hold_run_start[c] = $realtime;
+    i = ++hold_run[c];
+    hold_slot[c][i % (HOLD_LAG + 1)] = open_slot[c];
+    hold_beats[c][i % (HOLD_LAG + 1)] = 1;
+    if (i < HOLD_LAG || ready_low_time[c] >= hold_run_start[c]) return;
+    for (int j = i - HOLD_LAG; j < i; j++)
+      if (hold_beats[c][j % (HOLD_LAG + 1)] > HOLD_BEATS) return;
+    lag_slot = hold_slot[c][(i - HOLD_LAG) % (HOLD_LAG + 1)];
+    bound = HOLD_MARGIN - hold_beats[c][(i - 1) % (HOLD_LAG + 1)];
+    if (lag_slot < expect_head[c] || (lag_slot == expect_head[c] && position[c] > 0)) begin
+      fail($sformatf("carrier %0d: first beat of run symbol %0d accepted after the grid of run symbol %0d started",
+                     c, i, i - HOLD_LAG));
+      return;
+    end
+    hold_accept[c][lag_slot % EXPECT_DEPTH] = $realtime;
+    hold_bound[c][lag_slot % EXPECT_DEPTH] = bound;
+    hold_from[c][lag_slot % EXPECT_DEPTH] = hold_run_start[c];
+  endfunction
+
+  function automatic void check_hold_off(int n);
+    int slot;
+    int cycles;
+    slot = expect_head[n] % EXPECT_DEPTH;
+    if (hold_accept[n][slot] < 0.0) return;
+    if (ready_low_time[n] < hold_from[n][slot]) begin
+      cycles = cycles_between(hold_accept[n][slot], $realtime);
+      hold_checked++;
+      if (cycles == hold_bound[n][slot]) hold_at_bound++;
+      if (cycles < hold_bound[n][slot])
+        fail($sformatf("carrier %0d: first beat accepted %0d cycles before the grid of the symbol four before it, bound %0d",
+                       n, cycles, hold_bound[n][slot]));
+    end
+    hold_accept[n][slot] = -1.0;
+  endfunction
+
   // grid stream checks
   // A symbol closed before its last data beat keeps the expected grid of the
   // whole symbol on every RE whose layer symbols arrived, and zero on the rest.
@@ -635,6 +703,7 @@ module prm_tb;
     s = e.sym;
     k = position[n];
     if (k == 0 && e.timed) check_close_latency(n, e);
+    if (k == 0) check_hold_off(n);
     if (k == 0 && sweep_on) begin
       if (sweep_starts[n] == 0) sweep_first[n] = $realtime;
       sweep_last[n] = $realtime;
@@ -877,6 +946,8 @@ module prm_tb;
     for (int c = 0; c < 6; c++) begin
       expect_head[c] = expect_tail[c];
       position[c] = 0;
+      hold_run[c] = -1;
+      for (int slot = 0; slot < EXPECT_DEPTH; slot++) hold_accept[c][slot] = -1.0;
       held_valid[c] = 1'b0;
       mismatch_reported[c] = 1'b0;
       carrier_open[c] = 1'b0;
@@ -938,11 +1009,15 @@ module prm_tb;
     beat_t next;
     if (s_tvalid && s_tready === 1'b1) begin
       on_accept(presented);
+      note_hold_off(presented, pick_time == last_accept_time && last_accept_dest == int'(presented.dest));
+      last_accept_time = $realtime;
+      last_accept_dest = int'(presented.dest);
       have_beat = 1'b0;
     end
     if (!have_beat && pick_beat(next)) begin
       presented = next;
       have_beat = 1'b1;
+      pick_time = $realtime;
     end
     #(core_drive);
     if (have_beat) begin
@@ -978,6 +1053,7 @@ module prm_tb;
         else if ({m_tdata[n], m_tuser[n], m_tlast[n]} !== held_beat[n]) fail($sformatf("stream %0d: beat changed while stalled", n));
       end
       held_valid[n] = 1'b0;
+      if (!m_tready[n]) ready_low_time[n] = $realtime;
       if (m_tvalid[n] === 1'b1) begin
         if (m_tready[n]) take_beat(n, m_tdata[n], m_tuser[n], m_tlast[n]);
         else begin
@@ -1251,6 +1327,8 @@ module prm_tb;
   endfunction
 
   task automatic finish_run();
+    if (hold_checked > 0)
+      $display("input hold-off: %0d first beats checked, %0d of them at the bound", hold_checked, hold_at_bound);
     if (loose_symbols > loose_allowed)
       fail($sformatf("%0d symbols were checked without data", loose_symbols));
     if (errors == 0) $display("BENCH PASS");
@@ -1288,6 +1366,23 @@ module prm_tb;
     $display("FIGURE runs16_cycles %0d", cycles);
     if (cycles < 0 || cycles > FIGURE_GOAL)
       fail($sformatf("runs of 16 beats took %0d cycles to the last stream, over %0d", cycles, FIGURE_GOAL));
+  endtask
+
+  // After the case, each carrier in turn gets a run of short symbols of 2 to
+  // HOLD_BEATS beats, whose first beats wait for the carrier's symbol queue.
+  task automatic run_sequential();
+    int s;
+    plain_run("mixed", SEQUENTIAL, READY_ALWAYS);
+    for (int c = 0; c < 6; c++)
+      for (int i = 0; i < HOLD_SYMBOLS; i++) begin
+        s = sweep_symbol(c, i, HOLD_BEATS);
+        if (s < 0) fail($sformatf("carrier %0d has no symbol of %0d beats", c, HOLD_BEATS));
+        else queue_symbol(s, 0, 1'b1, 2 + (5 * i + c) % (HOLD_BEATS - 1));
+      end
+    wait_drain();
+    check_counts();
+    if (hold_checked < 6 * (HOLD_SYMBOLS - HOLD_LAG))
+      fail($sformatf("%0d first beats checked for hold-off, %0d expected", hold_checked, 6 * (HOLD_SYMBOLS - HOLD_LAG)));
   endtask
 
   task automatic run_delay_gain();
@@ -1474,17 +1569,17 @@ module prm_tb;
     check_counts();
   endtask
 
-  // the i-th symbol of a carrier with at least SWEEP_LENGTH beats, in turn
-  function automatic int sweep_symbol(int c, int i);
+  // the i-th symbol of a carrier with at least min_beats beats, in turn
+  function automatic int sweep_symbol(int c, int i, int min_beats = SWEEP_LENGTH);
     int found;
     int count;
     count = 0;
     for (int s = 0; s < case_symbols; s++)
-      if (sym_carrier[s] == c && sym_beats[s] >= SWEEP_LENGTH) count++;
+      if (sym_carrier[s] == c && sym_beats[s] >= min_beats) count++;
     if (count == 0) return -1;
     found = 0;
     for (int s = 0; s < case_symbols; s++)
-      if (sym_carrier[s] == c && sym_beats[s] >= SWEEP_LENGTH) begin
+      if (sym_carrier[s] == c && sym_beats[s] >= min_beats) begin
         if (found == i % count) return s;
         found++;
       end
@@ -1919,6 +2014,10 @@ module prm_tb;
       output_beats[c] = 0;
       stall_left[c] = 0;
       ready_random[c] = 32'h9E37_79B9 * (seed * 8 + c + 1);
+      hold_run[c] = -1;
+      hold_run_start[c] = 0.0;
+      ready_low_time[c] = -1.0;
+      for (int slot = 0; slot < EXPECT_DEPTH; slot++) hold_accept[c][slot] = -1.0;
     end
     for (int p = 0; p < 2; p++) begin
       ramp_sides[p][0] = 0;
@@ -1955,7 +2054,7 @@ module prm_tb;
     case (test)
       "workload": run_workload();
       "sfbc_rsv": plain_run("sfbc_rsv", ROUND_ROBIN, READY_LIGHT);
-      "sequential": plain_run("mixed", SEQUENTIAL, READY_ALWAYS);
+      "sequential": run_sequential();
       "delay_gain": run_delay_gain();
       "core_reset": run_core_reset();
       "commit": run_commit();
