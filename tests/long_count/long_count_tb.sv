@@ -12,8 +12,8 @@ module long_count_tb;
   localparam realtime APB_RESET_MIN = 40.0;
   localparam realtime WATCHDOG = 100000000.0;
 
-  // MBSFN subframe 1, symbol 2: every odd subcarrier carries MBSFN RS, so an
-  // SFBC symbol needs 150 beats and six carriers fit one beat per cycle.
+  // In MBSFN subframe 1, symbol 2, every odd subcarrier carries MBSFN RS, so
+  // an SFBC symbol needs 150 beats and six carriers fit in one beat per cycle.
   localparam logic [8:0] TAGS = 9'h112;
 
   // clocks and resets
