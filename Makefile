@@ -187,7 +187,7 @@ signoff-top-eco: eco-top
 	$(SIGNOFF) run signoff/prm_top.toml -D variant=eco $(SIGNOFF_RECORD)
 
 signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane check-read-latency check-flat check-vt-final \
-                check-flat-eco check-vt-final-eco \
+                check-flat-eco check-vt-final-eco check-scan-lane-eco check-scan-top-eco check-reset-x-eco \
                 check-kit-update check-eco-withdrawn check-eco-macros check-eco-util-lane report-scan-enable
 
 FORCE:

@@ -76,6 +76,36 @@ check-scan-fails: $(CHECKS)/lane/prm_lane.v
 	    { printf "%s%s", $$0, RT }' $< $< > $(CHECKS)/lane_skip/prm_lane.v
 	$(call scan_must_fail,$(CHECKS)/lane_skip,the chains hold)
 
+# the kit-update ECO's routed netlists, the same way
+CHECK_ECO_LANE_DB ?= build/eco/lane/final.odb
+CHECK_ECO_TOP_DB ?= build/eco/top/final.odb
+
+.PHONY: check-scan-lane-eco check-scan-top-eco check-reset-x-eco
+
+$(CHECKS)/eco/lane/prm_lane.v: $(CHECK_ECO_LANE_DB) scripts/scan_shift.tcl
+	mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(PNR) -exit scripts/scan_shift.tcl 2>&1 | tee $(@D)/netlist.log
+	test -s $@
+
+$(CHECKS)/eco/top/prm_top.v: $(CHECK_ECO_TOP_DB) scripts/scan_shift.tcl
+	mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(PNR) -exit scripts/scan_shift.tcl 2>&1 | tee $(@D)/netlist.log
+	test -s $@
+
+$(CHECKS)/eco/lane/scan/scan_shift.f $(CHECKS)/eco/lane/scan/netlist.f &: $(CHECKS)/eco/lane/prm_lane.v \
+    scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	$(call scan_prepare,$(CHECKS)/eco/lane/scan,$<,prm_lane,$(CHECK_LANE_CHAINS),core_clk)
+
+check-scan-lane-eco: $(CHECKS)/eco/lane/scan/scan_shift.f
+	$(call scan_shift,$(CHECKS)/eco/lane/scan)
+
+$(CHECKS)/eco/top/scan/scan_shift.f: $(CHECKS)/eco/top/prm_top.v $(CHECKS)/eco/lane/prm_lane.v \
+    scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	$(call scan_prepare,$(CHECKS)/eco/top/scan,$(CHECKS)/eco/top/prm_top.v $(CHECKS)/eco/lane/prm_lane.v,prm_top,$(CHECK_TOP_CHAINS),core_clk apb_clk)
+
+check-scan-top-eco: $(CHECKS)/eco/top/scan/scan_shift.f
+	$(call scan_shift,$(CHECKS)/eco/top/scan)
+
 # no unknown control output after the minimum resets, RTL top and lane netlist
 CHECK_RESET_BENCH = scripts/four_state_reset.sv
 
@@ -88,6 +118,13 @@ check-reset-x: $(CHECKS)/lane/scan/netlist.f
 	{ cat $<; echo $(abspath $(CHECK_RESET_BENCH)); } > $(CHECKS)/reset/lane.f
 	$(call simulate_netlist,$(CHECKS)/reset/lane.f,four_state_reset_lane) 2>&1 | tee $(CHECKS)/reset/lane.log
 	grep -q '^reset: PASS' $(CHECKS)/reset/lane.log
+
+# the ECO lane's netlist after the minimum resets
+check-reset-x-eco: $(CHECKS)/eco/lane/scan/netlist.f
+	mkdir -p $(CHECKS)/eco/reset
+	{ cat $<; echo $(abspath $(CHECK_RESET_BENCH)); } > $(CHECKS)/eco/reset/lane.f
+	$(call simulate_netlist,$(CHECKS)/eco/reset/lane.f,four_state_reset_lane) 2>&1 | tee $(CHECKS)/eco/reset/lane.log
+	grep -q '^reset: PASS' $(CHECKS)/eco/reset/lane.log
 
 # The check must refuse an RTL copy in which the loaded flag of the
 # configuration crossing has no reset, which leaves s_axis_tready unknown.
