@@ -11,9 +11,11 @@ the ports carry is defined in the interface document, and the function
 behind them in the specification.
 
 The figures below name the run they come from. All were made by the clean
-run clean-2, a ``make signoff`` in a fresh clone of commit baf675a. Runs
-lane-route-5 and top-route-3 are the frozen design, both signed off, and
-runs eco-lane-3 and eco-top-3 are the kit-update ECO on their databases.
+run clean-3, a ``make signoff`` in a fresh clone of commit e87eeaf. Runs
+lane-route-5 and top-route-3 are the frozen design, first made by clean-2
+and made again DEF for DEF by clean-3, so figures of the frozen design that
+name clean-2 hold for clean-3 as well. Runs eco-lane-4 and eco-top-4 are
+the kit-update ECO on their databases. All four are signed off.
 The hand-off views are written from the final databases of these runs by
 ``make handoff``.
 
@@ -198,7 +200,7 @@ nearest the mean of the top's own registers at every corner, as defined in
 the specification, section Port timing reference. The hand-off SDC names
 that register's clock pin as the ``-reference_pin`` of every port delay, so
 that the chip and the flat timing of the top count the port delays from the
-same point. The hand-off of clean-2 names these pins, with the offsets from
+same point. The hand-off of clean-3 names these pins, with the offsets from
 the mean on the hand-off SPEF:
 
 .. list-table::
@@ -216,15 +218,15 @@ the mean on the hand-off SPEF:
    * - frozen lane (lane-route-5), ``core_clk``
      - ``u_rotator.zi[1][15]$_DFF_P_/CLK``
      - 0.0 / -0.1 / +0.1 ps
-   * - ECO top (eco-top-3), ``core_clk``
+   * - ECO top (eco-top-4), ``core_clk``
      - ``u_rsv_gen_1.queue[0][65]$_DFFE_PP_/CLK``
      - +0.1 / 0.0 / 0.0 ps
-   * - ECO top (eco-top-3), ``apb_clk``
+   * - ECO top (eco-top-4), ``apb_clk``
      - ``u_apb_regs.g_staged[5].staged[29]$_SDFFE_PP0P_/CLK``
      - 0.0 / +0.1 / 0.0 ps
-   * - ECO lane (eco-lane-3), ``core_clk``
-     - ``u_input.u_prefetch1.slots[11][1]$_DFFE_PP_/CLK``
-     - 0.0 / 0.0 / +0.1 ps
+   * - ECO lane (eco-lane-4), ``core_clk``
+     - ``u_input.u_prefetch1.slots[5][1]$_DFFE_PP_/CLK``
+     - 0.0 / -0.1 / 0.0 ps
 
 One pin serves every corner, in both modes. The ECO moved the reference
 pins, so the chip must take the SDC of the design that it integrates. The
@@ -509,7 +511,7 @@ loaded and the clock tree built. It has every reference pin and case
 analysis resolved and sources nothing. ``make handoff`` checks each file
 by reading it back in a fresh session and comparing the worst slack of
 every endpoint of a port path, by corner and delay, with that of the
-project SDC. In the hand-off of clean-2 no slack differed, in the frozen
+project SDC. In the hand-off of clean-3 no slack differed, in the frozen
 design or in the ECO, on the same number of paths for both:
 
 .. list-table::
@@ -547,8 +549,8 @@ INVxp33 in every Vt and raises the wire capacitance per unit length by 10%
 on M1 to M4 and by 6% on M5 to M7, for estimation and extraction alike. The
 ECO works on the frozen databases, keeps the lane outline, pins and macro
 placement, and is held to the same limits. The specification, section
-Kit-update ECO, describes it. Its runs in clean-2 are eco-lane-3 on the
-database of lane-route-5 and eco-top-3 on that of top-route-3, which is timed
+Kit-update ECO, describes it. Its runs in clean-3 are eco-lane-4 on the
+database of lane-route-5 and eco-top-4 on that of top-route-3, which is timed
 with the views of the ECO lane.
 
 Each withdrawn cell is replaced by allowed cells of the same Vt:
@@ -565,6 +567,14 @@ inverter is removed. Every mapping was proved by truth table against the
 installed and the updated Liberty before the edit. The frozen databases
 held no HAxp5, MAJIxp5 or MAJx3, and the lane no INVxp33.
 
+The replacement takes more area than the cells it replaces. After its
+repair, the lane gives every logic gate whose outputs keep 25 ps of setup
+slack the smallest cell of its function and Vt, the xp5 and xp67 sizes
+included, and repairs again. In eco-lane-4 this took 6,593 gates down in
+size (244.5 um2), and most of the XOR2, XNOR2 and AOI22 gates of the
+replacement ended at xp5. Buffers, inverters and clock-path cells keep their
+size. The top is not resized this way.
+
 .. list-table::
    :header-rows: 1
 
@@ -574,25 +584,25 @@ held no HAxp5, MAJIxp5 or MAJx3, and the lane no INVxp33.
      - RVT
      - SLVT
      - Inverters removed
-   * - lane (eco-lane-3)
+   * - lane (eco-lane-4)
      - FAx1
      - 1,358
      - 288
      - 109
      - 783
-   * - lane (eco-lane-3)
+   * - lane (eco-lane-4)
      - MAJx2
      - 81
      - 29
      - 12
      - 9
-   * - top (eco-top-3)
+   * - top (eco-top-4)
      - FAx1
      - 3
      - 25
      - 4
      - 4
-   * - top (eco-top-3)
+   * - top (eco-top-4)
      - INVxp33
      - 11
      - 3,160
@@ -600,8 +610,8 @@ held no HAxp5, MAJIxp5 or MAJx3, and the lane no INVxp33.
      - none
 
 The new wires and the scaled capacitance raise the total wire capacitance of
-the sign-off extraction from 41.99 pF (lane-route-5) to 47.01 pF (eco-lane-3)
-in the lane and from 48.71 pF (top-route-3) to 53.21 pF (eco-top-3) at the
+the sign-off extraction from 41.99 pF (lane-route-5) to 46.79 pF (eco-lane-4)
+in the lane and from 48.71 pF (top-route-3) to 53.21 pF (eco-top-4) at the
 top. The ECO's hand-off SPEF carries the updated capacitance, and the ECO
 lane's timing views are written from the updated kit's Liberty.
 
@@ -613,8 +623,8 @@ command passed both ECO variants:
    :header-rows: 1
 
    * - Figure
-     - ``prm_lane-eco`` (eco-lane-3)
-     - ``prm_top-eco`` (eco-top-3)
+     - ``prm_lane-eco`` (eco-lane-4)
+     - ``prm_top-eco`` (eco-top-4)
    * - verdict
      - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 31 checks passed
@@ -622,37 +632,37 @@ command passed both ECO variants:
      - +36.1 ps
      - +31.2 ps
    * - hold at FF
-     - +11.9 ps
+     - +11.8 ps
      - +13.6 ps
    * - output hold at FF
-     - +60.3 ps
+     - +60.7 ps
      - +52.6 ps
    * - static drop, VDD / VSS
      - 0.546% / 0.478% (limit 0.6%)
-     - 0.723% / 1.065% (limit 1.4%)
+     - 0.722% / 1.064% (limit 1.4%)
    * - port register skew at SS, ``core_clk``
-     - 20.8 ps
+     - 20.7 ps
      - 16.8 ps
    * - clock-pin slew at TT
      - 32.5 ps
      - 28.1 ps
    * - power at TT on the workload
-     - 63.37 mW
-     - 390.9 mW
+     - 63.07 mW
+     - 389.1 mW
    * - cells added, removed, resized, moved
-     - 5,528, 2,669, 408, 15
-     - 555, 36, 3,218, 0
+     - 5,539, 2,669, 1,836, 36
+     - 555, 36, 3,217, 0
    * - nets routed again
-     - 10,015
-     - 1,257
+     - 12,774
+     - 1,252
 
 The drop along the lanes' M7 straps was derived for the frozen design only.
 Added to the ECO's drops, the frozen strap figures (0.168% and 0.247%, from
 the specification, section Power) give 1.44% on VDD and 1.79% on VSS for
 the two levels, within the 2% per rail. This sum is an estimate, because
-the ECO lane draws 63.37 mW where the strap figures assume 62.94 mW.
+the ECO lane draws 63.07 mW where the strap figures assume 62.94 mW.
 
-The two results that the ECO must show were measured on clean-2:
+The two results that the ECO must show were measured on clean-3:
 
 .. list-table::
    :header-rows: 1
@@ -671,20 +681,19 @@ The two results that the ECO must show were measured on clean-2:
        of outline, pins, pin order, ports, M8 or M9 at the top, and the 14
        SRAMs with the frozen name, master, place and orientation
 
-The ECO lane misses one target. Its routed utilization is 53.60% (14,045 of
-26,204 um2, fill left out) against 52% within one point, so
-``make check-eco-util-lane`` fails and ``make signoff`` of clean-2 ended
-with an error after every other check had passed. A full adder takes 14
-sites and its replacement 32, and the outline may not change. The miss is
-listed in ``signoff/pending``, and the run record Kit update ECO, lane gives
-the trials that did not meet it.
-
-Flat timing, the scan shift simulation, the four-state reset simulation and
-the ``scan_en`` report were run on the frozen design only, not on the ECO.
+The routed ECO lane holds 52.70% of its core (13,809 of 26,204 um2, fill
+left out), inside the 52% within one point that ``make
+check-eco-util-lane`` holds it to. Flat timing of the ECO top with its six
+ECO lanes passed in both modes at SS and FF (registers setup +36.2 ps at SS,
+hold +11.8 ps at FF, outputs hold +19.6 ps at FF), all 8 lane chains and
+all 52 chains through the ECO top shifted through, no control output of the
+ECO lane was unknown after its reset, and SLVT is 10.3% of the ECO lane's
+cells and 5.8% of the ECO top's. The ``scan_en`` report was made on the
+frozen design only.
 
 The ECO's hand-off views are in ``build/handoff/eco``, with the same files
 as those of the frozen design, written from the final databases of
-eco-lane-3 and eco-top-3. Their Liberty views and SPEF come from the
+eco-lane-4 and eco-top-4. Their Liberty views and SPEF come from the
 updated kit, and their netlists are among those that the withdrawn-cell
 check read. A chip built with the ECO takes every view from this folder.
 

@@ -145,9 +145,10 @@ on a fresh clone with an empty ``HOME``.
 Clean runs
 ----------
 
-Both clean runs built every level from the RTL in a fresh clone with an
-empty build folder (``make signoff``), and ``make`` ended with exit 2 in
-each, on the ECO lane's utilization alone in clean-2.
+Each clean run built every level from the RTL in a fresh clone with an
+empty build folder (``make signoff``). In clean-1 and clean-2 ``make`` ended
+with exit 2, in clean-2 on the ECO lane's utilization alone. Clean-3 ended
+with every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -155,21 +156,27 @@ each, on the ECO lane's utilization alone in clean-2.
    * - Design
      - clean-1 (0d08df2)
      - clean-2 (baf675a)
+     - clean-3 (e87eeaf)
    * - ``prm_lane-base``
+     - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 28 passed
    * - ``prm_top-base``
      - SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
    * - ``prm_lane-eco``
      - SIGNOFF FAIL on setup (-14.4 ps)
+     - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 29 passed
    * - ``prm_top-eco``
      - SIGNOFF FAIL on the lanes' minimum period and ``levels``
      - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
    * - own checks
      - all pass but the ECO lane's utilization (53.54%)
      - all pass but the ECO lane's utilization (53.60%)
+     - all pass (ECO lane 52.70%)
 
 The own checks of clean-2: scan shift through the lane's 8 chains (5,623
 flops) and the top's 52 (40,732 flops) passed, no control output was unknown
@@ -178,21 +185,72 @@ core, the grid read takes at most 5 cycles, flat timing passed in both modes
 at SS and FF (table above), SLVT is 8.4% of the
 lane's cells and 5.9% of the top's, the derived kit passed its check, and no
 withdrawn cell is left in the six netlists of the ECO, whose 14 SRAMs stand
-as frozen. The ECO lane holds 53.60% and misses its window, which
-``signoff/pending`` lists. Verdict lines are in ``runs/signoff_lane.txt``,
-``signoff_top.txt``, ``signoff_lane_eco.txt`` and ``signoff_top_eco.txt``,
-and the figures in ``runs/signoff.csv``.
+as frozen. The ECO lane holds 53.60% and misses its window.
+
+Clean-3 adds the ECO lane's area recovery (``runs/eco_lane.rst``, section
+Area recovery), the testbench's input hold-off check and the ECO's own
+checks. Its frozen lane and top are those of clean-2, DEF for DEF, and its
+ECO lane is that of the trial eco-lane-trial-recovery, DEF for DEF. Every
+own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Frozen design
+     - ECO
+   * - scan shift
+     - 8 lane chains (5,623 flops), 52 through the top (40,732 flops)
+     - the same, all shifted through
+   * - four-state reset
+     - RTL top and lane netlist, no control output unknown
+     - ECO lane netlist, no control output unknown
+   * - lane utilization
+     - 51.97%
+     - 52.70%
+   * - flat timing, registers, setup at SS / hold at FF
+     - +28.2 / +11.6 ps
+     - +36.2 / +11.8 ps
+   * - flat timing, inputs, setup at SS / hold at FF
+     - +34.5 / +26.7 ps
+     - +28.1 / +32.4 ps
+   * - flat timing, outputs, setup at SS / hold at FF
+     - +122.5 / +21.3 ps
+     - +115.0 / +19.6 ps
+   * - SLVT share, lane / top
+     - 8.4% / 5.9%
+     - 10.3% / 5.8%
+   * - derived kit, withdrawn cells, SRAM placement
+     - not applicable
+     - passed, none in 6 netlists, 14 SRAMs as frozen
+   * - grid read latency (RTL)
+     - 5 cycles (bound 6)
+     - same RTL
+   * - ``scan_en`` report
+     - lane 5,951 endpoints, hold +35.9 ps; top 7,206, hold +34.1 ps
+     - not run on the ECO, whose sign-off times ``scan_en`` in shift mode
+
+The log of clean-3 also holds a few lines of a first attempt of the same
+run, which was stopped in the lane's clock-tree stage when the ECO's own
+checks were added and whose build folder was removed (``ODB-0172``, cannot
+write ``build/lane/cts.odb``). Its processes had written into the same log
+file. Verdict lines are in ``runs/signoff_lane.txt``, ``signoff_top.txt``,
+``signoff_lane_eco.txt`` and ``signoff_top_eco.txt``, and the figures in
+``runs/signoff.csv``.
 
 Hand-off
 --------
 
-``make handoff`` on the build of clean-2 wrote both designs' views, 22
+``make handoff`` on the build of clean-3 wrote both designs' views, 22
 files each with ``MANIFEST.txt`` (size and sha256 of each file, and notes):
 GDS and LEF of both levels, the Liberty views of both levels at SS, TT and
 FF (every one with timing arcs on ``scan_en``), the netlists, SPEF per
 corner (one extraction per level, since the kit has one rule set), and the
-stand-alone SDC per mode. The ECO's GDS is 70.4 MB for the lane and 141.8 MB
-for the top, and the ECO lane's abstract equals the frozen one.
+stand-alone SDC per mode. The ECO's GDS is 70.8 MB for the lane and 142.3 MB
+for the top, and the ECO lane's abstract equals the frozen one. Every
+stand-alone SDC, read back in a fresh session, gave the slack of the project
+SDC on every port path (3,174 and 38,880 in the lane, 8,514 and 52,062 at
+the top, in both designs).
 
 Release runs
 ------------

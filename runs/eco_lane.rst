@@ -313,3 +313,16 @@ and 1,348 AOI22xp5). The sign-off command's run on the trial passed every
 group but ``record``, which compares the cell area with the recorded 4,806.7
 um2 of clean-2 and passes once the run is recorded. Its DRC, LVS, gate-level
 simulation and equivalence passed with the small gates.
+
+The clean run clean-3 (run eco-lane-4, commit e87eeaf) rebuilt the frozen
+lane, DEF for DEF that of clean-2, and gave the trial's ECO lane again, DEF
+for DEF. Its sign-off, with the run recorded::
+
+    SIGNOFF PASS prm_lane-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``frozen`` check counted 5,539 cells added, 2,669 removed, 1,836 resized
+and 36 moved, and 12,774 nets rerouted, with no change of outline, pins,
+pin order, ports or M7. Setup reads +36.1 ps in functional mode and
++7.04 ns in shift mode at SS, hold +11.8 ps at FF in both, and the drop
+0.546% on VDD and 0.478% on VSS. Port skew is 20.7 ps and clock slew
+32.5 ps. ``make check-eco-util-lane`` passed at 52.70%.

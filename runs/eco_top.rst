@@ -191,3 +191,26 @@ rerouted. With the worst drop along a lane strap (specification, section
 Power) the VSS figure comes to 1.312%, under the top's 1.4%. Gate-level
 simulation passed within the whole run. Flat timing of the ECO with the
 ECO lanes has not been run.
+
+Clean-3
+-------
+
+In clean-3 (run eco-top-4, commit e87eeaf) the top's ECO ran on the same
+frozen top with the views of eco-lane-4, whose gates the area recovery had
+resized. The top's edit and repair changed nearly the same cells as in
+eco-top-3 (3,217 resized against 3,218), and the sign-off figures moved by
+a few tenths of a ps or less::
+
+    SIGNOFF PASS prm_top-eco: 31 passed; not applicable: antenna, faults, record
+
+Setup reads +31.2 ps at SS in functional mode and +0.46 ns in shift mode,
+hold +13.6 ps at FF, output hold +52.6 ps at FF, and the drop 0.722% on VDD
+and 1.064% on VSS. The ``frozen`` check counted 555 cells added, 36
+removed, 3,217 resized and 1,252 nets rerouted. The workload takes
+389.1 mW at TT.
+
+Flat timing of the ECO top with its six ECO lanes (``make check-flat-eco``)
+passed in both modes at SS and FF: registers setup +36.2 ps at SS and hold
++11.8 ps at FF, inputs setup +28.1 ps and hold +32.4 ps, outputs setup
++115.0 ps and hold +19.6 ps. The scan shift of the ECO top passed through
+all 52 chains (40,732 flops), and SLVT is 5.8% of its cells.

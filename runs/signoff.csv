@@ -19,18 +19,18 @@ prm_lane-eco,bench_runs16_cycles,3647
 prm_lane-eco,bench_symbol_cycles,3625
 prm_lane-eco,bench_traffic_from_ns,825.6
 prm_lane-eco,bench_traffic_to_ns,8769.4
-prm_lane-eco,cell_area_um2,4806.73
+prm_lane-eco,cell_area_um2,4570.04
 prm_lane-eco,core_area_um2,16388.5
 prm_lane-eco,die_area_um2,26255.1
 prm_lane-eco,excepted_endpoints,0
 prm_lane-eco,exceptions,1
-prm_lane-eco,hold_slack_ns,0.011854
+prm_lane-eco,hold_slack_ns,0.011818
 prm_lane-eco,period_ns,0.943
-prm_lane-eco,power_mw,63.3665
-prm_lane-eco,setup_slack_ns,0.036087
+prm_lane-eco,power_mw,63.0713
+prm_lane-eco,setup_slack_ns,0.036121
 prm_lane-eco,synth_cells,25548
 prm_lane-eco,timed_endpoints,31325
-prm_lane-eco,wire_length_um,278531
+prm_lane-eco,wire_length_um,278633
 prm_top-base,bench_runs16_cycles,3647
 prm_top-base,bench_symbol_cycles,3625
 prm_top-base,bench_traffic_from_ns,825.6
@@ -57,11 +57,11 @@ prm_top-eco,core_area_um2,193021
 prm_top-eco,die_area_um2,195055
 prm_top-eco,excepted_endpoints,10430
 prm_top-eco,exceptions,14
-prm_top-eco,hold_slack_ns,0.013627
+prm_top-eco,hold_slack_ns,0.013628
 prm_top-eco,max_delays_ns,0.943
 prm_top-eco,period_ns,0.943
-prm_top-eco,power_mw,390.906
-prm_top-eco,setup_slack_ns,0.031213
+prm_top-eco,power_mw,389.135
+prm_top-eco,setup_slack_ns,0.031215
 prm_top-eco,synth_cells,17136
 prm_top-eco,timed_endpoints,39484
-prm_top-eco,wire_length_um,271041
+prm_top-eco,wire_length_um,271040

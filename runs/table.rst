@@ -313,3 +313,42 @@ Records of the runs marked with a name are in this folder.
      - 0
      - 52.70% utilization
      - eco_lane.rst
+
+
+   * - lane-route-5, top-route-3 (clean-3)
+     - lane, top
+     - e87eeaf
+     - clean-3: the frozen design built again from the RTL, DEF for DEF that of clean-2; whole sign-off PASS at both levels
+     - +31.3, +36.6 (sign-off)
+     - 0
+     - +11.6, +17.8 (FF)
+     - 0
+     - 0
+     - 51.97% utilization; die 633.7 x 307.8
+     - closure.rst, signoff_lane.txt, signoff_top.txt
+
+
+   * - eco-lane-4
+     - lane
+     - e87eeaf
+     - clean-3: kit-update ECO with area recovery on lane-route-5; whole sign-off PASS
+     - +36.1 (sign-off)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 52.70% utilization
+     - eco_lane.rst, signoff_lane_eco.txt
+
+
+   * - eco-top-4
+     - top
+     - e87eeaf
+     - clean-3: kit-update ECO on top-route-3 with eco-lane-4's views; whole sign-off PASS
+     - +31.2 (sign-off)
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - eco_top.rst, signoff_top_eco.txt
