@@ -255,24 +255,30 @@ the top, in both designs).
 Release runs
 ------------
 
-The sign-off command's release runs (``signoff run ... --release``) on the
-build of clean-2 apply the release bars, with every check and the record
-compared to ``runs/signoff.csv``:
+The sign-off command's release runs (``signoff run ... --release``) apply
+the release bars, with every check and the record compared to
+``runs/signoff.csv``. On the build of clean-2 all four passed, but the ECO
+lane's utilization miss kept Release 1.0 from being signed off. On the
+build of clean-3 they gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Design
-     - Verdict
+     - clean-2 (baf675a)
+     - clean-3 (e87eeaf)
    * - ``prm_lane-base``
+     - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 29 passed
    * - ``prm_lane-eco``
      - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
    * - ``prm_top-base``
+     - SIGNOFF PASS, 31 passed
      - SIGNOFF PASS, 31 passed
    * - ``prm_top-eco``
      - SIGNOFF PASS, 32 passed
+     - SIGNOFF PASS, 32 passed
 
-The release bars do not judge the project's own checks, so the ECO lane's
-utilization miss in ``signoff/pending`` still keeps Release 1.0 from being
-signed off.
+The release bars do not judge the project's own checks, which all passed
+in clean-3 (section Clean runs). Commit e87eeaf is Release 1.0.
