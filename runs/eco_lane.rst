@@ -273,6 +273,40 @@ timing and stopped at 4,597 gates (166.8 um2) and 52.96%, inside the window
 by 0.04 points. Choosing all of them on the timing before the change took
 6,593 gates and 244.5 um2 out, and the repairs gave 791 of them speed back.
 
+The stage was shaped by trials in a scratch harness (run
+eco-lane-trial-sizing) that ran the repair script on the edit of clean-2 and
+stopped before the reroute, so their figures are the flow's on the edit's
+extraction. The router's own power recovery (``repair_timing
+-recover_power`` with the small gates allowed) took 4.0 to 4.5% of the cell
+area out but left setup 6 to 12 ps under its aim, and then took every change
+back, at aims of 10, 20 and 30 ps. A first version of the stage that also
+downsized buffers and clock-path cells left slews up to 708 ps against the
+320 ps limit and a hold miss of 89.6 ps at a clock buffer, and its hold
+repair added back most of the area. With those cells kept, the threshold
+set the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack threshold (ps)
+     - Gates downsized
+     - Utilization after the repairs
+     - Setup after the repairs (ps)
+   * - 25
+     - 6,593
+     - 52.70%
+     - +30.2
+   * - 40
+     - 5,669
+     - 52.80%
+     - +30.1
+   * - 55
+     - 4,775
+     - 52.93%
+     - +30.1
+
+The stage takes 25 ps, which leaves the most room in the window.
+
 Run eco-lane-trial-recovery (commit eb2fb47) applied the stage to a copy of
 the clean-2 build, from the same edit::
 

@@ -352,3 +352,16 @@ Records of the runs marked with a name are in this folder.
      - 0
      - die 633.7 x 307.8
      - eco_top.rst, signoff_top_eco.txt
+
+
+   * - eco-lane-trial-sizing
+     - lane
+     - 051c20b to eb2fb47 (scripts in a scratch harness on the clean-2 edit)
+     - ECO repair with power recovery or downsizing at 25, 40 and 55 ps, stopped before the reroute; chose the area recovery stage
+     - +30.2 at 25 ps (flow, before reroute)
+     - 0
+     - +12.0
+     - n/a
+     - n/a
+     - 52.70% to 52.93% utilization
+     - eco_lane.rst
