@@ -356,7 +356,7 @@ Records of the runs marked with a name are in this folder.
 
    * - eco-lane-trial-sizing
      - lane
-     - 051c20b to eb2fb47 (scripts in a scratch harness on the clean-2 edit)
+     - 288faeb to eb2fb47 (scripts in a scratch harness on the clean-2 edit)
      - ECO repair with power recovery or downsizing at 25, 40 and 55 ps, stopped before the reroute; chose the area recovery stage
      - +30.2 at 25 ps (flow, before reroute)
      - 0
