@@ -256,7 +256,11 @@ APB3 slave
 
 An access to an address not in the map, a write to a read-only register, and
 a write of COMMIT = 1 while a commit is pending end with ``apb_pslverr``
-high. Such a write changes nothing, and such a read returns 0.
+high. Such a write changes nothing, and such a read returns 0. From metal
+revision 1 on, STATUS is writable (bit 2 write 1 to clear), so a write to it
+ends without ``apb_pslverr``, leaves bits 1:0 as they are, and returns the
+register's value as read data, as a write to CTRL does. Bits 31:3 of STATUS
+read 0 in every revision.
 
 Registers
 ---------
@@ -285,15 +289,24 @@ Global registers:
        as the pending flag
    * - 0x008
      - STATUS
-     - RO
+     - RO, bit 2 W1C from metal revision 1
      - 0
      - bit 0 PENDING: a commit or reload is in progress; bit 1 CORE_READY:
-       the core domain is out of reset and holds the committed set
+       the core domain is out of reset and holds the committed set; bit 2
+       COMMIT_REFUSED (metal revision 1 on, reads 0 before): set when a
+       write of COMMIT = 1 is refused because a commit is pending, cleared
+       by a write of STATUS with bit 2 = 1
    * - 0x00C
      - BAD_DEST
      - RO
      - 0
      - bits 15:0, beats accepted with TDEST 6 or 7, saturating at 0xFFFF
+   * - 0x010
+     - REVISION
+     - RO
+     - revision
+     - bits 7:0 METAL: the metal revision of the layout, 0 in the base
+       layout; other bits read 0
 
 Per-carrier registers, at 0x100 + 0x20 x c for carrier c = 0 to 5:
 
@@ -359,7 +372,14 @@ Where requests meet
        copied at the COMMIT write, and the new value waits for the next
        commit
    * - COMMIT written while a commit is pending
-     - ignored, with ``apb_pslverr``
+     - ignored, with ``apb_pslverr``; from metal revision 1 on,
+       COMMIT_REFUSED is set at the end of that access phase
+   * - refused COMMIT write against a clearing write of STATUS
+     - both are APB transfers, which the slave serves one at a time, so they
+       never fall in one cycle and COMMIT_REFUSED follows their order: a
+       clearing write in the transfer right after a refused commit leaves
+       it 0, and a refused commit in the transfer right after a clearing
+       write leaves it 1
    * - commit against a carrier's first beat
      - a symbol whose first beat is accepted before the COMMIT write uses the
        old set, and one accepted after PENDING reads 0 uses the new set;

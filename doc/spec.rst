@@ -606,7 +606,12 @@ The six lanes stand in one row, lane 0 to lane 5 from west to east, with
 distributor, the merge paths and each lane's ``prm_rsv_gen`` under its
 lane. The register file and ``prm_cfg_cdc`` sit at the west end. The
 strip's height is set by the lane buses that it carries and not by its
-cells, which fill about a fifth of it (15,000 cells, estimate).
+cells, which fill about a fifth of it. The top's own logic is 17,084 cells
+as synthesized for release 1.0, against the 15,000 first planned. The
+difference is the holding register of the configuration transfer (492
+flops, section Configuration transfer) and its read path, and the plan takes
+the measured size. The spare cells (section Spare cells) are counted on
+their own.
 Standard-cell rows exist in the strip and in a band of 24 rows along the
 north edge, two rows above the lanes. Every scan port of the lanes must
 meet a buffer at the top, and without rows near the north edge these ports
@@ -962,3 +967,256 @@ its ``[frozen]`` table, carries the updated corners, and is held to the
 same limits as the frozen design. Two results are measured: no withdrawn
 cell remains in any netlist, and the lane outline, pins and macro placement
 equal the frozen ones.
+
+Metal-only changes
+------------------
+
+After tape-out a fault is mended, where it can be, by a change to the metal
+and via layers alone. Both levels therefore carry islands of spare cells in
+their base layers, and the top carries a metal revision that such a change
+can set and that software can read. Release 1.1 adds both, and proves them
+with one metal-only change of the top, metal revision 1.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+REVISION (interface document, section Registers) gives the metal revision in
+bits 7:0. Each bit comes from its own ``prm_metal_bit`` wrapper, which holds
+one tie-high and one tie-low cell and drives the bit from the one that its
+parameter selects. The base layout takes the tie-low cell for every bit, so
+METAL reads 0. Synthesis sees the two cells as instances whose outputs it
+does not know, and keeps them (dont_touch) with the read path behind them.
+After the first global placement the 16 cells are placed in one row beside
+the register file, each pair abutted, and fixed. A bit is then changed by
+moving its net from the output of one tie cell to that of the other, one
+connection on M1 and the vias above it. The unused cell of each pair has no
+load.
+
+Spare cells
+~~~~~~~~~~~
+
+Every spare cell is a kept cell of the kit (none of those that the kit update
+withdraws), in LVT, because a cell put into a path by a metal change sits on
+a longer wire than the placer would have given it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Lane island
+     - Top strip island
+     - Top register-file island
+     - Top band island
+   * - 2-input NAND
+     - ``NAND2x1``
+     - 6
+     - 4
+     - 6
+     - 1
+   * - 2-input NOR
+     - ``NOR2x1``
+     - 6
+     - 4
+     - 6
+     - 1
+   * - AND-OR-invert 2-2
+     - ``AOI22x1``
+     - 4
+     - 3
+     - 4
+     - 1
+   * - OR-AND-invert 2-2
+     - ``OAI22x1``
+     - 4
+     - 3
+     - 4
+     - 1
+   * - exclusive OR
+     - ``XOR2x1``
+     - 4
+     - 3
+     - 4
+     - 1
+   * - inverter, small
+     - ``INVx1``
+     - 6
+     - 4
+     - 6
+     - 1
+   * - inverter, large
+     - ``INVx4``
+     - 3
+     - 2
+     - 3
+     - 1
+   * - buffer, small
+     - ``BUFx2``
+     - 6
+     - 3
+     - 6
+     - 1
+   * - buffer, large
+     - ``BUFx4``
+     - 4
+     - 3
+     - 4
+     - 1
+   * - scan flip-flop
+     - ``SDFHx1``
+     - 1
+     - 1
+     - 1
+     - 0
+   * - cells
+     -
+     - 44
+     - 30
+     - 44
+     - 9
+
+Each island also holds tie-low cells, one for every 24 spare inputs, which
+hold every input of its spares at 0. A spare gate's output is left open.
+
+The reach of an island follows from the wire that a metal change may add at
+943 ps at SS. A x1 gate of the kit drives about 5 ps per fF there
+(``NAND2x1`` and ``NOR2x1`` at 20 ps input slew), and the signal wire of the
+estimate has 32.3 ohm and 0.173 fF per um. A wire of L um therefore costs
+about 0.87 L ps of drive and 0.0028 L^2 ps of wire delay (0.5 r c L^2). A
+spare gate that a change puts into a net d um away (Manhattan) adds a wire
+out to the island and one back, 2 (0.87 d + 0.0028 d^2) ps, and about 17 ps
+of its own. With one tenth of the period, 94 ps, for one such gate, d is
+40 um. A longer run takes a spare buffer of the large size on the way.
+
+The islands follow the data flow:
+
+* Lane. The logic lies in the 61.7 um channel between the macro columns,
+  over the 275.4 um of rows. Two columns of islands stand a quarter of the
+  channel's width in from its sides, 30.9 um apart, and six rows of them
+  45.9 um apart, 12 islands in all. No point of the channel is farther than
+  15.4 + 23.0 = 38.4 um from an island.
+* Top strip. One row of 12 islands at the middle of the 22.1 um strip,
+  52.6 um apart along its 631.5 um. The farthest point is 11.1 + 26.3 =
+  37.4 um away.
+* Register file. Three islands stand around the centre of the cells of
+  ``prm_apb_regs`` and ``prm_cfg_cdc`` as the first global placement puts
+  them, two with their flip-flop on ``apb_clk`` and one on ``core_clk``,
+  since that is where most changes to the control logic will fall.
+* North band. Nine islands along the middle of the 6.5 um band, 70.2 um
+  apart, give 3.2 + 35.1 = 38.3 um. The band holds only the buffers of the
+  lanes' scan ports and of the scan enable, so its islands have no
+  flip-flop, which would need a clock branch of about 280 um up from the
+  strip. A change there that needs a register takes one from the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Spare cells
+     - Share of the release 1.0 cells
+   * - lane
+     - 12 x 44
+     - 528
+     - 2.0% of 26,583
+   * - top
+     - 12 x 30, 3 x 44, 9 x 9
+     - 573
+     - 2.1% of 27,257
+
+The lane's islands take 58 um2, 0.22% of its outline, so the base lane
+moves from 51.97% to about 52.2% and the kit-update ECO from 52.70% to about
+52.9%, inside 52% within one point.
+
+The spares are created by the placement stage of each level, after the first
+global placement and the stitching of the chains, and before the port
+buffers and the first repair. Island positions are computed from the
+floorplan and, for the register file, from the placed cells, found by
+query. The cells of an island are placed in a block of rows at its centre,
+on free sites, and held there (firm) while the rest is legalized. Spare
+gates and ties are dont_touch, and so are the tie nets. The flip-flops are
+left free, with their clock pin on the ungated root net of their clock, so
+that the tree builder takes them in. They are created after the chains are
+stitched and are in no chain: their scan input and scan enable are tied.
+Names carry the island and the kind, ``spare_<island>_<kind>_<n>`` and
+``spare_<island>_tie_<n>``, with islands ``l0`` to ``l11`` in the lane and
+``s0`` to ``s11``, ``r0`` to ``r2`` and ``b0`` to ``b8`` at the top.
+
+The floorplan checks of each level count the spares by kind and island,
+fail on a missing kind or a short count, and fail when a logic cell
+(every standard cell but taps, fill, ties, spares and the clock tree) lies
+farther than 40 um from the nearest spare of a kind that its island row
+should hold. The layout pictures draw the spares.
+
+A metal change finds its spares by query: a free spare is one whose inputs
+are all on its island's tie net and whose output is open. For each gate of
+the change, the script takes the free spare of that kind nearest to the
+pins that it will join. It finds the logic that it changes by the names of
+registers, which keep their RTL names, and of ports, and never by the names
+of synthesized nets.
+
+The kit-update ECO leaves the spares in place. They are not among the
+withdrawn cells, the repair does not touch dont_touch cells, and its area
+recovery passes over spares.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+The change of metal revision 1 is made on the routed top of release 1.1,
+with the lanes of release 1.1 unchanged. Its function, in the interface
+document, is that REVISION.METAL reads 1, that STATUS bit 2 COMMIT_REFUSED
+records a COMMIT write refused because a commit was pending and is cleared by
+writing 1 to it, and that a write to STATUS no longer ends with
+``apb_pslverr``.
+
+It is written first as a patch to a copy of the RTL and of the testbench,
+which make applies and synthesizes, and which is signed off as the variant
+``metal``. The layout change follows the synthesized design's registers,
+with the names of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next state in the access or setup phase
+     - Gates
+   * - ``commit_refused`` (new, ``apb_clk``)
+     - set by an access phase of a COMMIT = 1 write while PENDING, cleared by
+       an access phase of a STATUS write with bit 2 = 1, reset by the APB
+       reset
+     - one spare flip-flop and about 12 gates
+   * - ``error_held``
+     - as before, but 0 for a STATUS write
+     - about 10 gates for the STATUS decode, shared, and 2
+   * - ``apb_prdata[1:0]``
+     - as before, and PENDING and CORE_READY for a STATUS write
+     - 2 each
+   * - ``apb_prdata[2]``
+     - as before, and ``commit_refused`` for any STATUS access
+     - 4
+   * - METAL bit 0
+     - from the tie-high cell
+     - none, one connection
+
+PENDING is formed again from the registers behind it (the request, the
+synchronized acknowledge and the synchronized loaded flag), because its net
+has no name after synthesis. All of it falls in the register-file islands:
+about 13 NOR, 11 NAND, 11 inverters, 4 AOI22 and one flip-flop. The new
+flip-flop stays out of the chains, with its scan input and scan enable tied
+as they were, and is listed as unscanned. A flip-flop that a metal change
+wires into a chain has to take a chain's neighbours and the scan-enable net
+along with it, and the chain order of the hand-off would no longer match
+the stitched order.
+
+The stage reads the routed top, makes the connections, removes the wires of
+each net whose pins changed, and routes those nets again incrementally.
+Placement, fill and every base layer stay as routed. Its targets are those
+of the base design at every corner and mode, with these of its own:
+
+* placement, base layers (the same cells in the same places, fill
+  included), outline, pins, pin order and ports equal to the routed base
+  top, by the sign-off's frozen check;
+* only spare cells and the METAL tie cells change their connections;
+* the rerouted nets are those whose pins changed, and the record lists
+  them with the cells used by kind and the slack before and after at each
+  corner and mode.
