@@ -17,6 +17,7 @@
     "rtl/prm_sram_128x64.sv",
     "rtl/prm_sram_256x64.sv",
     "rtl/prm_lane.sv",
+    "rtl/prm_metal_bit.sv",
     "rtl/prm_apb_regs.sv",
     "rtl/prm_cfg_cdc.sv",
     "rtl/prm_distributor.sv",

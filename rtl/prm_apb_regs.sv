@@ -24,6 +24,7 @@ module prm_apb_regs
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h50524D31;
+  localparam logic [7:0] METAL_REVISION = 8'd0;
   localparam logic [15:0] UNITY_GAIN = 16'h4000;
 
   localparam logic [2:0] REG_CFG = 3'd0;
@@ -47,16 +48,29 @@ module prm_apb_regs
 
   // address decode
   logic       global_space;
+  logic       revision_space;
   logic       carrier_space;
   logic [2:0] carrier;
   logic [2:0] offset;
   logic       carrier_mapped;
 
   assign global_space = apb_paddr[11:4] == 8'h00;
+  assign revision_space = apb_paddr[11:2] == 10'h004;
   assign carrier_space = apb_paddr[11:8] == 4'h1;
   assign carrier = apb_paddr[7:5];
   assign offset = apb_paddr[4:2];
   assign carrier_mapped = carrier_space && carrier < 3'(NUM_CARRIERS) && offset <= REG_DROP;
+
+  // metal revision
+  logic [7:0] metal;
+
+  for (genvar index = 0; index < 8; index++) begin : g_metal
+    prm_metal_bit #(
+      .VALUE(METAL_REVISION[index])
+    ) u_bit (
+      .value(metal[index])
+    );
+  end
 
   // read data and error, registered from the setup phase on
   logic [31:0] read_value;
@@ -83,6 +97,9 @@ module prm_apb_regs
           decode_error = apb_pwrite;
         end
       endcase
+    end else if (revision_space) begin
+      read_value = {24'd0, metal};
+      decode_error = apb_pwrite;
     end else if (carrier_mapped) begin
       for (int index = 0; index < NUM_CARRIERS; index++) begin
         if (carrier == 3'(index)) begin
