@@ -40,6 +40,13 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The metal revision's tie cells stay, the unloaded one of each pair too, so
+# that a metal change can move a bit from one to the other.
+set metal_ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $metal_ties]} {
+    set_dont_touch $metal_ties
+}
+
 # clock gating
 # Register banks of 16 bits or more that share an enable get a gate in place
 # of their hold multiplexers.
