@@ -63,7 +63,7 @@ $(LANE_PD)/pdn.odb: $(LANE_PD)/pdn.inputs
 
 # placement, chains, repair
 $(LANE_PD)/place.inputs: $(LANE_PD)/pdn.odb FORCE
-	$(call stamp,$(LANE_SCRIPTS) flow/lane/place.tcl flow/lane/scan.tcl $(LANE_KIT_FILES) \
+	$(call stamp,$(LANE_SCRIPTS) flow/lane/place.tcl flow/lane/scan.tcl flow/spares.tcl $(LANE_KIT_FILES) \
 	    $(LANE_FUNC_SDC) $<,$(LANE_WORDS))
 
 $(LANE_PD)/place.odb $(LANE_PD)/place.def &: $(LANE_PD)/place.inputs
@@ -141,17 +141,22 @@ $(LANE_PD)/lane_place.png: $(LANE_PD)/place.def flow/lane/image.tcl
 	test -s $@
 
 # floorplan and scan targets
-$(LANE_PD)/check.passed: $(LANE_PD)/place.def scripts/check_floorplan.tcl flow/lane/settings.tcl
+$(LANE_PD)/check.passed: $(LANE_PD)/place.def scripts/check_floorplan.tcl scripts/check_spares.tcl flow/lane/settings.tcl
 	rm -f $@
 	LANE_CHECK_DEF=$< $(PNR) -exit scripts/check_floorplan.tcl \
 	    2>&1 | tee $(LANE_PD)/check.log
 	touch $@
 
 # The check must refuse a copy with one macro turned so that its pins face the
-# core edge.
+# core edge, and one in which an island's NAND spares are of another size.
 lane-check-fails: $(LANE_PD)/place.def
 	awk '!done && / fakeram[_0-9a-z]* .* FN ;$$/ { sub(/ FN ;$$/, " N ;"); done = 1 } 1' $< \
 	    > $(LANE_PD)/place_flipped.def
 	! LANE_CHECK_DEF=$(LANE_PD)/place_flipped.def \
 	    $(PNR) -exit scripts/check_floorplan.tcl 2>&1 | tee $(LANE_PD)/check_flipped.log
 	grep -q 'pins away from the channel' $(LANE_PD)/check_flipped.log
+	awk '/^ *- spare_l5_nand2_[0-9]+ NAND2x1_ASAP7_75t_L/ { sub(/NAND2x1_/, "NAND2x2_") } 1' $< \
+	    > $(LANE_PD)/place_spare_swapped.def
+	! LANE_CHECK_DEF=$(LANE_PD)/place_spare_swapped.def \
+	    $(PNR) -exit scripts/check_floorplan.tcl 2>&1 | tee $(LANE_PD)/check_spare_swapped.log
+	grep -q 'island l5 holds 0 nand2, expected 6' $(LANE_PD)/check_spare_swapped.log

@@ -27,6 +27,36 @@ if {[string trim $setup_log] ne ""} {
   error "constraints leave endpoints untimed"
 }
 
+# spare cells
+# Islands on a grid over the channel between the macro columns, after the
+# chains are stitched so that their flip-flops stay out of them.
+source [file join [file dirname [info script]] .. spares.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set channel_west [$core xMin]
+set channel_east [$core xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xCenter] < [$core xCenter]} {
+    set channel_west [expr {max($channel_west, [$box xMax])}]
+  } else {
+    set channel_east [expr {min($channel_east, [$box xMin])}]
+  }
+}
+set clock_net [[$block findBTerm $lane_clock_port] getNet]
+set island 0
+for {set row 0} {$row < $lane_spare_rows} {incr row} {
+  for {set column 0} {$column < $lane_spare_columns} {incr column} {
+    set x [expr {($channel_west + ($channel_east - $channel_west) * (2 * $column + 1) / (2.0 * $lane_spare_columns)) / $dbu}]
+    set y [expr {([$core yMin] + [$core dy] * (2 * $row + 1) / (2.0 * $lane_spare_rows)) / $dbu}]
+    create_spare_island l$island $x $y $spare_kinds $lane_spare_recipe $clock_net $spare_tie $spare_tie_fanout
+    incr island
+  }
+}
+puts "place: $island spare islands"
+
 # port buffers
 # buffer_ports passes over scan_en, which reaches the clock gates, so a bare
 # input gets its buffer by hand. Setup repair would take the buffer off a

@@ -65,6 +65,28 @@ set lane_place_density 0.32
 set lane_setup_margin 0
 set lane_port_buffer BUFx4_ASAP7_75t_R
 
+# spare cells
+# Two columns of islands a quarter of the channel in from its sides and six
+# rows of them keep every cell of the channel within 40 um of each kind.
+set spare_kinds {
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2 NOR2x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
+  oai22 OAI22x1_ASAP7_75t_L
+  xor2 XOR2x1_ASAP7_75t_L
+  inv_small INVx1_ASAP7_75t_L
+  inv_large INVx4_ASAP7_75t_L
+  buf_small BUFx2_ASAP7_75t_L
+  buf_large BUFx4_ASAP7_75t_L
+  flop SDFHx1_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 24
+set spare_reach 40.0
+set lane_spare_recipe {nand2 6 nor2 6 aoi22 4 oai22 4 xor2 4 inv_small 6 inv_large 3 buf_small 6 buf_large 4 flop 1}
+set lane_spare_columns 2
+set lane_spare_rows 6
+
 # clock tree
 # The kit's estimate for clock wires (51 ohm/um) is far above the M4 to M6
 # that carry the tree, so the M5 values (19 ohm/um) are used instead.
