@@ -326,3 +326,128 @@ their fixes.
        request falls, as the specification (section Configuration
        transfer) describes.
      - bench run ``resets``
+
+Metal-only changes
+------------------
+
+A review of release 1.0 found no spare cells and no metal-programmable
+revision, so no metal-only fix could be made or told apart by software. The
+plan of release 1.1 (specification, section Metal-only changes, and the
+interface document's REVISION and STATUS) was then reviewed by working cases
+through the requirements, the specification and the interface document
+alone. Twelve findings were made, M1 to M12. Each was checked against the
+plan, and the specification carries the fixes. Where a finding rested on a
+reading that the RTL does not share, that is said.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high as read, none in the RTL
+     - If the refusal that drives ``apb_pslverr`` were decided at the end of
+       the setup phase and COMMIT_REFUSED in the access phase, a PENDING
+       that changes at the edge between them would give an error without
+       the bit, or the bit without an error.
+     - Both come from PENDING in the access phase (the held write flag and
+       PENDING drive ``apb_pslverr`` there), and the interface document now
+       names that cycle for the refusal, the reload after a core reset
+       included. The specification states that the bit and the error
+       response always agree.
+     - bench of metal revision 1 (refused commits while pending and during
+       the reload), equivalence of the metal variant
+   * - M2
+     - medium, change cannot be made
+     - A free spare was one whose inputs are all tied and output open, which
+       no flip-flop can be, since its clock pin is on the tree. Nearest by
+       distance alone could also pick the ``core_clk`` flop for an APB
+       register.
+     - A free flip-flop has D tied. It is chosen by its clock, traced from
+       its clock pin to the port. The floorplan checks fail a spare flop on
+       another clock than its island's.
+     - floorplan checks of both levels, the metal change's log
+   * - M3
+     - medium, margin
+     - The reach of 40 um solved to 39.3 um, and it counted neither the
+       slew that the added wire gives the spare's input, nor a xp33 driver
+       on the tapped net, nor the kit update's heavier wires. At 38.4 um a
+       change costs about 119 ps with x1 drivers and about 250 ps with xp33.
+     - The reach is 39 um and serves as the spacing rule. The specification
+       gives the real costs and requires a change to find them in the slack
+       of the paths it joins, which the sign-off of the changed layout
+       reads from extracted wires.
+     - floorplan checks (farthest cell 38.6 um in the lane), sign-off of the
+       metal variant
+   * - M4
+     - medium, check
+     - A kind held once could sit up to 2.7 um from the island's centre, so
+       a check to the centre would pass a cell that lies beyond the reach.
+     - The checks measure to each spare cell of each kind, not to the
+       island's centre.
+     - floorplan checks of both levels
+   * - M5
+     - medium, limit at risk
+     - The lane's islands take 57.9 um2, 0.22 points, which brings the
+       kit-update ECO from 52.70% to about 52.92% against 53.00%.
+     - Measured on the ECO of the new base before the islands were kept.
+       A miss would be met by the ECO's area recovery or smaller islands,
+       with the outline kept.
+     - ``make check-eco-util-lane``
+   * - M6
+     - medium, target cannot be met
+     - The target that only spares and tie cells change their connections
+       cannot hold, since the D pins of ``error_held`` and
+       ``apb_prdata[2:0]`` must move to the new logic.
+     - The target names those D pins too.
+     - the metal change's record of changed cells and nets
+   * - M7
+     - medium, target cannot be met
+     - The router also moves wires of neighbouring nets and of the clock
+       tree, so the rerouted nets are more than those whose pins changed,
+       and ``core_clk`` arrivals may move.
+     - The target is that every rerouted net is listed, and every mode is
+       timed again with the clock arrivals at the lanes.
+     - sign-off of the metal variant, flat timing of the metal top
+   * - M8
+     - medium, full scan
+     - A spare flip-flop outside the chains, with SE and SI tied, becomes an
+       unscanned functional register when a change takes it into use.
+     - Spare flip-flops are created before the chains are stitched, with D
+       tied and SE on the nearest flop's scan enable, and the chains take
+       them in. The register of metal revision 1 is then already in chain
+       51.
+     - floorplan checks (every scan flop in a chain), scan shift of the
+       metal top
+   * - M9
+     - medium, ambiguous start
+     - The start of metal revision 1 was not named; the base top still
+       holds the cells that the kit update withdraws.
+     - The change is made on the routed base top, the database that would
+       be taped out, at the kit's own corners, and is independent of the
+       kit-update ECO, whose netlists alone are held free of those cells.
+     - sign-off of the metal variant
+   * - M10
+     - low, wording
+     - The reason why the kit-update ECO leaves the spares alone did not
+       cover the flip-flops, which are not dont_touch.
+     - The ECO's area recovery passes over every flip-flop and spare, and
+       the floorplan checks fail a spare of another cell or Vt.
+     - floorplan checks, ``make check-eco-util-lane``
+   * - M11
+     - low, specification gap
+     - The read data of a STATUS write, and a COMMIT refused during the
+       reload, were not stated.
+     - A STATUS write returns the value from before the write, and a COMMIT
+       refused during the reload sets the bit.
+     - bench of metal revision 1
+   * - M12
+     - low, naming
+     - The name of the flip-flop taken into use was not stated.
+     - It keeps its spare name, and the change's record maps it to
+       ``commit_refused``.
+     - the metal change's record

@@ -259,8 +259,8 @@ a write of COMMIT = 1 while a commit is pending end with ``apb_pslverr``
 high. Such a write changes nothing, and such a read returns 0. From metal
 revision 1 on, STATUS is writable (bit 2 write 1 to clear), so a write to it
 ends without ``apb_pslverr``, leaves bits 1:0 as they are, and returns the
-register's value as read data, as a write to CTRL does. Bits 31:3 of STATUS
-read 0 in every revision.
+register's value from before the write as read data, as a write to CTRL
+does. Bits 31:3 of STATUS read 0 in every revision.
 
 Registers
 ---------
@@ -372,8 +372,10 @@ Where requests meet
        copied at the COMMIT write, and the new value waits for the next
        commit
    * - COMMIT written while a commit is pending
-     - ignored, with ``apb_pslverr``; from metal revision 1 on,
-       COMMIT_REFUSED is set at the end of that access phase
+     - a write of COMMIT = 1 is refused when PENDING is 1 in its access
+       phase, including during the reload after a core reset; it is ignored,
+       with ``apb_pslverr``, and from metal revision 1 on COMMIT_REFUSED is
+       set at the end of that access phase
    * - refused COMMIT write against a clearing write of STATUS
      - both are APB transfers, which the slave serves one at a time, so they
        never fall in one cycle and COMMIT_REFUSED follows their order: a

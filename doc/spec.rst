@@ -810,7 +810,8 @@ which has a buffer tree of its own.
      - ``scan_in[51]``, ``scan_out[51]``
 
 No chain crosses clocks. The chains of each level are stitched by location
-after the first global placement and balanced in length.
+after the first global placement and balanced in length. They take in the
+spare flip-flops (section Spare cells) as well.
 
 Constraints
 -----------
@@ -1076,7 +1077,8 @@ a longer wire than the placer would have given it.
      - 9
 
 Each island also holds tie-low cells, one for every 24 spare inputs, which
-hold every input of its spares at 0. A spare gate's output is left open.
+hold every gate input of its spares at 0. A spare gate's output is left
+open. The flip-flop has D tied and belongs to a chain like every other flop.
 
 The reach of an island follows from the wire that a metal change may add at
 943 ps at SS. A x1 gate of the kit drives about 5 ps per fF there
@@ -1086,7 +1088,17 @@ about 0.87 L ps of drive and 0.0028 L^2 ps of wire delay (0.5 r c L^2). A
 spare gate that a change puts into a net d um away (Manhattan) adds a wire
 out to the island and one back, 2 (0.87 d + 0.0028 d^2) ps, and about 17 ps
 of its own. With one tenth of the period, 94 ps, for one such gate, d is
-40 um. A longer run takes a spare buffer of the large size on the way.
+39 um, the reach that the islands are spaced for. A longer run takes a
+spare buffer of the large size on the way.
+
+This first-order figure is the spacing rule, not the cost of a change.
+Counted with the slew that the wire gives the spare's input, a change at
+the farthest point of the lane (38.4 um) costs about 119 ps with x1
+drivers, and about 250 ps where synthesis left a xp33 driver on the net.
+The kit update's heavier M1 to M4 would bring the rule's figure to 36 um.
+A metal change therefore has to find its cost in the slack of the paths
+that it joins, which the sign-off of the changed layout reads from its
+extracted wires at every corner.
 
 The islands follow the data flow:
 
@@ -1098,10 +1110,13 @@ The islands follow the data flow:
 * Top strip. One row of 12 islands at the middle of the 22.1 um strip,
   52.6 um apart along its 631.5 um. The farthest point is 11.1 + 26.3 =
   37.4 um away.
-* Register file. Three islands stand around the centre of the cells of
-  ``prm_apb_regs`` and ``prm_cfg_cdc`` as the first global placement puts
-  them, two with their flip-flop on ``apb_clk`` and one on ``core_clk``,
-  since that is where most changes to the control logic will fall.
+* Register file. Three islands stand 15 um apart around the centre of the
+  register file's read, decode and handshake registers (``apb_prdata``, the
+  held decode flags, the transfer's request and its synchronizers) as the
+  first global placement puts them, two with their flip-flop on
+  ``apb_clk`` and one on ``core_clk``, since that is where most changes to
+  the control logic will fall. The configuration store spreads along the
+  strip and is left out of that centre.
 * North band. Nine islands along the middle of the 6.5 um band, 70.2 um
   apart, give 3.2 + 35.1 = 38.3 um. The band holds only the buffers of the
   lanes' scan ports and of the scan enable, so its islands have no
@@ -1129,41 +1144,52 @@ moves from 51.97% to about 52.2% and the kit-update ECO from 52.70% to about
 52.9%, inside 52% within one point.
 
 The spares are created by the placement stage of each level, after the first
-global placement and the stitching of the chains, and before the port
-buffers and the first repair. Island positions are computed from the
+global placement and before the chains are stitched, the port buffers are
+inserted and the first repair runs. Island positions are computed from the
 floorplan and, for the register file, from the placed cells, found by
 query. The cells of an island are placed in a block of rows at its centre,
 on free sites, and held there (firm) while the rest is legalized. Spare
 gates and ties are dont_touch, and so are the tie nets. The flip-flops are
 left free, with their clock pin on the ungated root net of their clock, so
-that the tree builder takes them in. They are created after the chains are
-stitched and are in no chain: their scan input and scan enable are tied.
+that the tree builder takes them in, and their scan enable on the net of
+the nearest flop of that clock. The chains then take them in by location,
+so the full-scan target holds for a flip-flop that a metal change takes
+into use, and the chain order does not change.
 Names carry the island and the kind, ``spare_<island>_<kind>_<n>`` and
 ``spare_<island>_tie_<n>``, with islands ``l0`` to ``l11`` in the lane and
 ``s0`` to ``s11``, ``r0`` to ``r2`` and ``b0`` to ``b8`` at the top.
 
-The floorplan checks of each level count the spares by kind and island,
-fail on a missing kind or a short count, and fail when a logic cell
-(every standard cell but taps, fill, ties, spares and the clock tree) lies
-farther than 40 um from the nearest spare of a kind that its island row
-should hold. The layout pictures draw the spares.
+The floorplan checks of each level run on the placed design. They count
+the spares by kind and island, fail on a missing kind, a short count, a
+spare of another cell or Vt, an input that is not tied, or a flip-flop on
+another clock than its island's, and fail when a cell (every standard cell
+but taps, fill, ties and spares) lies farther than 39 um from the nearest
+spare cell of each kind that its zone needs. The distance is taken to each
+spare cell and not to the island's centre. The layout pictures draw the
+spares.
 
-A metal change finds its spares by query: a free spare is one whose inputs
-are all on its island's tie net and whose output is open. For each gate of
-the change, the script takes the free spare of that kind nearest to the
-pins that it will join. It finds the logic that it changes by the names of
-registers, which keep their RTL names, and of ports, and never by the names
-of synthesized nets.
+A metal change finds its spares by query. A spare gate is free when its
+inputs are all on its island's tie nets and its output is open. A spare
+flip-flop is free when its D is tied, and it is chosen by its clock, traced
+from its clock pin back to the port. For each gate of the change, the
+script takes the free spare of that kind nearest to the pins that it will
+join. It finds the logic that it changes by the names of registers, which
+keep their RTL names, and of ports, and never by the names of synthesized
+nets. A spare taken into use keeps its own name, and the change's record
+maps it to the register or signal of the RTL.
 
 The kit-update ECO leaves the spares in place. They are not among the
 withdrawn cells, the repair does not touch dont_touch cells, and its area
-recovery passes over spares.
+recovery passes over flip-flops and spares.
 
 Metal revision 1
 ~~~~~~~~~~~~~~~~
 
-The change of metal revision 1 is made on the routed top of release 1.1,
-with the lanes of release 1.1 unchanged. Its function, in the interface
+The change of metal revision 1 is made on the routed base top of release
+1.1, the database that would be taped out, with the base lanes of release
+1.1 unchanged. It is timed at the kit's own corners, as the base is, and is
+independent of the kit-update ECO, whose netlists alone must be free of the
+withdrawn cells. Its function, in the interface
 document, is that REVISION.METAL reads 1, that STATUS bit 2 COMMIT_REFUSED
 records a COMMIT write refused because a commit was pending and is cleared by
 writing 1 to it, and that a write to STATUS no longer ends with
@@ -1202,11 +1228,13 @@ PENDING is formed again from the registers behind it (the request, the
 synchronized acknowledge and the synchronized loaded flag), because its net
 has no name after synthesis. All of it falls in the register-file islands:
 about 13 NOR, 11 NAND, 11 inverters, 4 AOI22 and one flip-flop. The new
-flip-flop stays out of the chains, with its scan input and scan enable tied
-as they were, and is listed as unscanned. A flip-flop that a metal change
-wires into a chain has to take a chain's neighbours and the scan-enable net
-along with it, and the chain order of the hand-off would no longer match
-the stitched order.
+register is a spare flip-flop on ``apb_clk`` that is already in chain 51,
+so its scan input, scan enable and chain stay as they were. It keeps its
+spare name.
+
+A COMMIT write is refused when PENDING is 1 in its access phase, the cycle
+in which ``apb_pslverr`` is driven, and COMMIT_REFUSED is set from that
+same cycle, so the error response and the bit always agree.
 
 The stage reads the routed top, makes the connections, removes the wires of
 each net whose pins changed, and routes those nets again incrementally.
@@ -1216,7 +1244,9 @@ of the base design at every corner and mode, with these of its own:
 * placement, base layers (the same cells in the same places, fill
   included), outline, pins, pin order and ports equal to the routed base
   top, by the sign-off's frozen check;
-* only spare cells and the METAL tie cells change their connections;
-* the rerouted nets are those whose pins changed, and the record lists
-  them with the cells used by kind and the slack before and after at each
-  corner and mode.
+* connections change only at spare cells, at the METAL tie cells, and at
+  the D pins of the registers in the table above;
+* every rerouted net is listed in the record, with the cells used by kind
+  and the slack before and after at each corner and mode. The router may
+  move wires of neighbouring nets and of the clock tree, so every mode is
+  timed again, the clock arrivals at the lanes included.
