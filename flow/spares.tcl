@@ -1,8 +1,10 @@
 # spare cells
 # An island is a block of spare cells placed on free sites around a point,
 # held firm while the rest is legalized. Gates and ties are dont_touch, and
-# every spare input sits on one of the island's tie nets. The flip-flop keeps
-# its clock pin on the root clock net, so that the tree builder takes it in.
+# every spare gate input sits on one of the island's tie nets. The flip-flop
+# has D tied, its clock pin on the root clock net, so that the tree builder
+# takes it in, and its scan enable on that of the nearest flop of its clock.
+# Its scan input is left open for the chains, which are stitched after it.
 
 # kinds: dict kind -> master, recipe: dict kind -> count
 proc create_spare_island {island x y kinds recipe clock_net tie_master tie_fanout} {
@@ -23,6 +25,10 @@ proc create_spare_island {island x y kinds recipe clock_net tie_master tie_fanou
         if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
         if {[$mterm getName] eq "CLK"} {
           [$inst findITerm [$mterm getName]] connect $clock_net
+        } elseif {[$mterm getName] eq "SE"} {
+          [$inst findITerm SE] connect [scan_enable_near $x $y $clock_net]
+        } elseif {[$mterm getName] eq "SI"} {
+          continue
         } else {
           lappend inputs [$inst findITerm [$mterm getName]]
         }
@@ -206,4 +212,25 @@ proc place_spare_row {cells x y} {
     $inst setDoNotTouch 1
     incr start [[$inst getMaster] getWidth]
   }
+}
+
+# the scan enable net of the nearest scan flop on a clock net
+proc scan_enable_near {x y clock_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    if {[[$inst findITerm CLK] getNet] ne $clock_net} continue
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x * $dbu) + abs(([$box yMin] + [$box yMax]) / 2 - $y * $dbu)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no scan flop on [$clock_net getName]"
+  }
+  return [[$best findITerm SE] getNet]
 }

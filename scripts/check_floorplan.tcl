@@ -225,14 +225,10 @@ proc reached {net pin} {
   return $found
 }
 
-# Spare flops stay out of the chains, with their scan pins tied.
 set scan_cells {}
-set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match spare_* [$inst getName]]} {
-    incr spare_flops [regexp {^SDFH} $master]
-  } elseif {[regexp {^(SDFH|ICG)} $master]} {
+  if {[regexp {^(SDFH|ICG)} $master]} {
     dict set scan_cells $inst [regexp {^SDFH} $master]
   } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} {
     fault "[$inst getName] ($master) is not a scan flop"
@@ -274,7 +270,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   lappend lengths $length
   incr stitched $length
 }
-puts "scan chains: [join $lengths { }] flops of $scan_flops, and $spare_flops spare flops outside them"
+puts "scan chains: [join $lengths { }] flops of $scan_flops"
 if {$stitched != $scan_flops} {
   fault "chains hold $stitched of $scan_flops scan flops"
 }
@@ -328,11 +324,13 @@ foreach net [$block getNets] {
 # spare islands
 source [file join [file dirname [info script]] check_spares.tcl]
 set islands {}
+set clocks {}
 for {set island 0} {$island < $lane_spare_columns * $lane_spare_rows} {incr island} {
   dict set islands l$island $lane_spare_recipe
+  dict set clocks l$island $lane_clock_port
 }
 set zones [list [list channel 0 [expr {double([$die yMax]) / $dbu}] [dict keys $spare_kinds]]]
-foreach message [check_spares $islands $spare_kinds $spare_reach $zones] {
+foreach message [check_spares $islands $spare_kinds $spare_reach $zones $clocks] {
   fault $message
 }
 

@@ -1,8 +1,9 @@
 # spare islands: count per kind and island, and reach
 # islands: dict island -> dict kind -> count; kinds: dict kind -> master;
 # zones: list of {name low high kinds}, y bounds in um, for the reach;
-# returns the faults found
-proc check_spares {islands kinds reach zones} {
+# clocks: dict island -> clock port of its flip-flop, read before the tree
+# is built; returns the faults found
+proc check_spares {islands kinds reach zones clocks} {
   set faults {}
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -24,9 +25,15 @@ proc check_spares {islands kinds reach zones} {
       lappend faults "$name is a [[$inst getMaster] getName], not a [dict get $kinds $kind]"
       continue
     }
+    # A gate's output is open, and a flip-flop's QN feeds its chain only.
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && $kind ne "flop"} {
         lappend faults "$name drives a net in the base layout"
+      } elseif {[$iterm isInputSignal] && $pin ni {CLK SE SI} &&
+                ($net eq "NULL" || ![string match spare_${island}_tie_net_* [$net getName]])} {
+        lappend faults "$name/$pin is not tied"
       }
     }
     set have 0
@@ -34,8 +41,15 @@ proc check_spares {islands kinds reach zones} {
       set have [dict get $found $island $kind]
     }
     dict set found $island $kind [incr have]
+    if {$kind eq "flop"} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      set ports [expr {$clock_net eq "NULL" ? {} : [lmap bterm [$clock_net getBTerms] {$bterm getName}]}]
+      if {[dict exists $clocks $island] && [dict get $clocks $island] ni $ports} {
+        lappend faults "$name is not clocked by [dict get $clocks $island]"
+      }
+    }
     set box [$inst getBBox]
-    dict lappend points $kind [list [$box xCenter] [$box yCenter]]
+    dict lappend points $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
   dict for {island recipe} $islands {
@@ -69,8 +83,8 @@ proc check_spares {islands kinds reach zones} {
     set cell [$master getName]
     if {[string match spare_* $name] || [regexp {^(TAP|FILL|DECAP|TIE)} $cell]} continue
     set box [$inst getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set needed {}
     foreach zone $zones {
       lassign $zone zone_name low high zone_kinds

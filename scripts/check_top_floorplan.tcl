@@ -387,6 +387,32 @@ set highest_level [[$tech findLayer $highest] getRoutingLevel]
 result [expr {$lowest_level >= 1 && $highest_level <= $top_level}] layers \
   "signals routed on $top_signal_layers, limit M1 to $top_signal_layer"
 
+# spare islands
+source [file join [file dirname [info script]] check_spares.tcl]
+set islands {}
+set clocks {}
+for {set island 0} {$island < $top_spare_strip_islands} {incr island} {
+  dict set islands s$island $top_spare_strip_recipe
+  dict set clocks s$island core_clk
+}
+for {set island 0} {$island < $top_spare_band_islands} {incr island} {
+  dict set islands b$island $top_spare_band_recipe
+}
+set island 0
+foreach {offset clock} $top_spare_register_islands {
+  dict set islands r$island $top_spare_register_recipe
+  dict set clocks r$island $clock
+  incr island
+}
+set zones [list [list strip 0 [expr {double($lane_bottom) / $dbu}] [dict keys $spare_kinds]] \
+  [list band [expr {double($lane_top) / $dbu}] [expr {double([$die yMax]) / $dbu}] [dict keys $top_spare_band_recipe]]]
+set spare_faults [check_spares $islands $spare_kinds $spare_reach $zones $clocks]
+foreach message [lrange $spare_faults 0 19] {
+  puts "spares: $message"
+}
+result [expr {![llength $spare_faults]}] spares \
+  "[dict size $islands] islands by kind and count, every cell within $spare_reach um of each kind[expr {[llength $spare_faults] ? ", [llength $spare_faults] faults" : ""}]"
+
 if {$failures} {
   puts "floorplan check: $failures failed"
   exit 1

@@ -18,18 +18,9 @@ if {[regexp -line {^\[(WARNING|ERROR)[^\n]*} $sdc_log message]} {
 # first global placement
 global_placement -timing_driven -density $lane_place_density
 
-# scan chains
-stitch_scan_chains $lane_scan_chains $lane_scan_in $lane_scan_out
-
-# every endpoint timed
-tee -variable setup_log {check_setup -unconstrained_endpoints -verbose}
-if {[string trim $setup_log] ne ""} {
-  error "constraints leave endpoints untimed"
-}
-
 # spare cells
-# Islands on a grid over the channel between the macro columns, after the
-# chains are stitched so that their flip-flops stay out of them.
+# Islands on a grid over the channel between the macro columns, ahead of the
+# chains, which take in their flip-flops by location.
 source [file join [file dirname [info script]] .. spares.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -56,6 +47,15 @@ for {set row 0} {$row < $lane_spare_rows} {incr row} {
   }
 }
 puts "place: $island spare islands"
+
+# scan chains
+stitch_scan_chains $lane_scan_chains $lane_scan_in $lane_scan_out
+
+# every endpoint timed
+tee -variable setup_log {check_setup -unconstrained_endpoints -verbose}
+if {[string trim $setup_log] ne ""} {
+  error "constraints leave endpoints untimed"
+}
 
 # port buffers
 # buffer_ports passes over scan_en, which reaches the clock gates, so a bare

@@ -67,7 +67,7 @@ set lane_port_buffer BUFx4_ASAP7_75t_R
 
 # spare cells
 # Two columns of islands a quarter of the channel in from its sides and six
-# rows of them keep every cell of the channel within 40 um of each kind.
+# rows of them keep every cell of the channel within 39 um of each kind.
 set spare_kinds {
   nand2 NAND2x1_ASAP7_75t_L
   nor2 NOR2x1_ASAP7_75t_L
@@ -82,7 +82,7 @@ set spare_kinds {
 }
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 24
-set spare_reach 40.0
+set spare_reach 39.0
 set lane_spare_recipe {nand2 6 nor2 6 aoi22 4 oai22 4 xor2 4 inv_small 6 inv_large 3 buf_small 6 buf_large 4 flop 1}
 set lane_spare_columns 2
 set lane_spare_rows 6

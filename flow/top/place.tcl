@@ -17,6 +17,87 @@ set dbu [$block getDbUnitsPerMicron]
 
 global_placement -timing_driven -density $top_place_density
 
+# metal revision ties
+# The pairs go in one row above the register file, each tie-high cell
+# abutting its tie-low cell, and stay fixed from here on.
+source [file join [file dirname [info script]] .. spares.tcl]
+set unit_x 0.0
+set unit_y 0.0
+set unit_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set member 0
+  foreach pattern $top_spare_register_cells {
+    incr member [string match $pattern $name]
+  }
+  if {!$member} continue
+  set box [$inst getBBox]
+  set unit_x [expr {$unit_x + [$box xCenter]}]
+  set unit_y [expr {$unit_y + [$box yCenter]}]
+  incr unit_cells
+}
+if {!$unit_cells} {
+  error "place: no cells match $top_spare_register_cells"
+}
+set unit_x [expr {$unit_x / $unit_cells / $dbu}]
+set unit_y [expr {$unit_y / $unit_cells / $dbu}]
+set metal_ties {}
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
+  if {![string match $top_metal_ties [$inst getName]]} continue
+  $inst getName
+}]] {
+  lappend metal_ties [$block findInst $inst]
+}
+if {[llength $metal_ties] != 16} {
+  error "place: [llength $metal_ties] metal revision tie cells, expected 16"
+}
+place_spare_row $metal_ties $unit_x [expr {$unit_y + $top_metal_tie_offset}]
+puts [format "place: %d register-file registers centred at x %.1f um, y %.1f um" $unit_cells $unit_x $unit_y]
+
+# spare cells
+set die [$block getDieArea]
+set lane_south [$die yMax]
+set lane_north 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set lane_south [expr {min($lane_south, [[$inst getBBox] yMin])}]
+    set lane_north [expr {max($lane_north, [[$inst getBBox] yMax])}]
+  }
+}
+set strip_rows {}
+set band_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= $lane_south} {
+    lappend strip_rows [$row getBBox]
+  } elseif {[[$row getBBox] yMin] >= $lane_north} {
+    lappend band_rows [$row getBBox]
+  }
+}
+set islands 0
+foreach {prefix rows count recipe} [list s $strip_rows $top_spare_strip_islands $top_spare_strip_recipe \
+                                        b $band_rows $top_spare_band_islands $top_spare_band_recipe] {
+  set west [tcl::mathfunc::min {*}[lmap box $rows {$box xMin}]]
+  set east [tcl::mathfunc::max {*}[lmap box $rows {$box xMax}]]
+  set south [tcl::mathfunc::min {*}[lmap box $rows {$box yMin}]]
+  set north [tcl::mathfunc::max {*}[lmap box $rows {$box yMax}]]
+  set y [expr {($south + $north) / 2.0 / $dbu}]
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr {($west + ($east - $west) * (2 * $index + 1) / (2.0 * $count)) / $dbu}]
+    create_spare_island $prefix$index $x $y $spare_kinds $recipe [[$block findBTerm core_clk] getNet] \
+      $spare_tie $spare_tie_fanout
+    incr islands
+  }
+}
+set index 0
+foreach {offset clock} $top_spare_register_islands {
+  create_spare_island r$index [expr {$unit_x + $offset}] $unit_y $spare_kinds $top_spare_register_recipe \
+    [[$block findBTerm $clock] getNet] $spare_tie $spare_tie_fanout
+  incr index
+  incr islands
+}
+puts "place: $islands spare islands"
+
+# scan chains, spare flops included
 source [file join [file dirname [info script]] stitch.tcl]
 
 # constraints cover every endpoint

@@ -81,6 +81,41 @@ set top_scan_first_bit 48
 set top_scan_clocks {core_clk core_clk core_clk apb_clk}
 set top_scan_enable_fanout 16
 
+# spare cells
+# One row of islands along the middle of the strip and one along the band
+# keep every cell within 39 um of each kind. Three more stand around the
+# register file and the configuration transfer, where control changes fall.
+# The band holds only scan port and scan enable buffers, so its islands have
+# no flip-flop, which would need a clock branch up the die.
+set spare_kinds {
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2 NOR2x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
+  oai22 OAI22x1_ASAP7_75t_L
+  xor2 XOR2x1_ASAP7_75t_L
+  inv_small INVx1_ASAP7_75t_L
+  inv_large INVx4_ASAP7_75t_L
+  buf_small BUFx2_ASAP7_75t_L
+  buf_large BUFx4_ASAP7_75t_L
+  flop SDFHx1_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 24
+set spare_reach 39.0
+set top_spare_strip_islands 12
+set top_spare_strip_recipe {nand2 4 nor2 4 aoi22 3 oai22 3 xor2 3 inv_small 4 inv_large 2 buf_small 3 buf_large 3 flop 1}
+set top_spare_band_islands 9
+set top_spare_band_recipe {nand2 1 nor2 1 aoi22 1 oai22 1 xor2 1 inv_small 1 inv_large 1 buf_small 1 buf_large 1}
+set top_spare_register_recipe {nand2 6 nor2 6 aoi22 4 oai22 4 xor2 4 inv_small 6 inv_large 3 buf_small 6 buf_large 4 flop 1}
+# The islands centre on the register file's read, decode and handshake
+# registers, not on its configuration store, which spreads along the strip.
+set top_spare_register_cells {u_apb_regs.apb_prdata* u_apb_regs.*_held* u_cfg_cdc.cfg_* u_cfg_cdc.u_*_sync.*}
+# x offset from the units' centre and the clock of each island's flip-flop
+set top_spare_register_islands {-15 apb_clk 0 apb_clk 15 core_clk}
+set top_metal_ties {u_apb_regs.g_metal*.u_bit.u_tie_*}
+# the tie row stands this far above the units' centre
+set top_metal_tie_offset 6.0
+
 # routing
 set top_signal_layers M2-M7
 set top_clock_layers M4-M7

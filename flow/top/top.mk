@@ -68,7 +68,7 @@ $(TOP_PD)/scan.odb: $(TOP_PD)/scan.inputs
 
 # placement, scan chains and repair
 $(TOP_PD)/place.inputs: $(TOP_PD)/scan.odb $(TOP_PD_SDC) $(TOP_PD_LANE_LIB) FORCE
-	$(call stamp,$(top_pd_common) $(TOP_PD_FLOW)/place.tcl $(TOP_PD_FLOW)/stitch.tcl $< $(TOP_PD_SDC) \
+	$(call stamp,$(top_pd_common) $(TOP_PD_FLOW)/place.tcl $(TOP_PD_FLOW)/stitch.tcl flow/spares.tcl $< $(TOP_PD_SDC) \
 	    $(TOP_PD_LANE_LIB),$(top_pd_env) $(PNR))
 
 $(TOP_PD)/place.odb $(TOP_PD)/place.def $(TOP_PD)/place.v $(TOP_PD)/scan_chains.txt &: $(TOP_PD)/place.inputs
@@ -141,7 +141,7 @@ top_pd_check = $(top_pd_env) $(OPENROAD) -exit -no_splash -threads $(TOP_PD_THRE
   scripts/check_top_floorplan.tcl
 
 $(TOP_PD)/floorplan_check.inputs: $(TOP_PD)/place.def FORCE
-	$(call stamp,scripts/check_top_floorplan.tcl $(top_pd_common) $(TOP_PD_SDC) $(TOP_PD)/place.def,$(OPENROAD))
+	$(call stamp,scripts/check_top_floorplan.tcl scripts/check_spares.tcl $(top_pd_common) $(TOP_PD_SDC) $(TOP_PD)/place.def,$(OPENROAD))
 
 $(TOP_PD)/floorplan_check.passed: $(TOP_PD)/floorplan_check.inputs
 	rm -f $@
@@ -149,8 +149,9 @@ $(TOP_PD)/floorplan_check.passed: $(TOP_PD)/floorplan_check.inputs
 	touch $@
 
 # The check must reject a copy of the placed top with two lanes swapped, one
-# whose placement blockages are soft, and one with a row at mid-height across
-# the lanes and channels.
+# whose placement blockages are soft, one with a row at mid-height across
+# the lanes and channels, and one whose island r1 holds NOR spares of
+# another size.
 top-check-fails: $(TOP_PD)/place.def
 	mkdir -p $(TOP_PD)/broken
 	sed -e 's/- u_lane_1 /- u_lane_swap /; s/- u_lane_2 /- u_lane_1 /; s/- u_lane_swap /- u_lane_2 /' \
@@ -159,7 +160,9 @@ top-check-fails: $(TOP_PD)/place.def
 	awk '/^DIEAREA/ { middle = int($$8 / 540) * 270 } { print } \
 	    /^ROW / && !done { $$2 = "ROW_BESIDE_LANES"; $$5 += middle; print; done = 1 }' \
 	    $< > $(TOP_PD)/broken/row_beside_lanes.def
-	for def in lanes_swapped soft_keep_outs row_beside_lanes; do \
+	awk '/^ *- spare_r1_nor2_[0-9]+ NOR2x1_ASAP7_75t_L/ { sub(/NOR2x1_/, "NOR2x2_") } 1' \
+	    $< > $(TOP_PD)/broken/spare_swapped.def
+	for def in lanes_swapped soft_keep_outs row_beside_lanes spare_swapped; do \
 	    if TOP_CHECK_DEF=$(TOP_PD)/broken/$$def.def $(top_pd_check) > $(TOP_PD)/broken/$$def.txt 2>&1; then \
 	        echo "the check passed the broken copy $$def.def"; exit 1; \
 	    fi; \
