@@ -1100,6 +1100,8 @@ module prm_tb;
   function automatic void note_access(apb_request_t request, logic [31:0] rdata, logic slverr);
     if (slverr !== 1'b0 && slverr !== 1'b1) fail($sformatf("apb_pslverr is %b", slverr));
     if (request.write && slverr === 1'b0) note_write(request.address, request.data);
+    if (!request.write && request.address == ADDR_STATUS && slverr === 1'b0 && rdata[31:2] !== 30'h0)
+      fail($sformatf("STATUS reads %h, bits 31:2 should be 0", rdata));
     if (!request.write && request.address == ADDR_STATUS && slverr === 1'b0 && rdata[0] === 1'b0 && commit_pending) begin
       for (int c = 0; c < 6; c++) begin
         core_cfg[c] = committed[c];
@@ -1277,6 +1279,7 @@ module prm_tb;
     join
     repeat (2) @(posedge apb_clk);
     read_expect(ADDR_ID, ID_VALUE, "ID");
+    read_expect(ADDR_REVISION, REVISION_VALUE, "REVISION after start-up");
     wait_pending("start-up", polls);
     repeat (4) @(posedge core_clk);
     if (s_tready !== 1'b1) fail("s_axis_tready low after start-up with the reset configuration loaded");
@@ -1422,6 +1425,7 @@ module prm_tb;
     core_phase();
     assert_core_reset();
     stop = $realtime + 400.0;
+    read_expect(ADDR_REVISION, REVISION_VALUE, "REVISION during core reset");
     while ($realtime < stop - 3 * APB_PERIOD) apb_read(ADDR_STATUS, data, slverr);
     if (data[1] !== 1'b0) fail($sformatf("STATUS %h during core reset, CORE_READY should be 0", data));
     #(stop - $realtime);
@@ -1447,6 +1451,7 @@ module prm_tb;
     $display("reload after core reset: %0d STATUS reads, s_axis_tready rose %0d cycles after release",
              reads, cycles_between(core_release_time, tready_rise_time));
     for (int c = 0; c < 6; c++) read_carrier(c, set_config(0, c), $sformatf("carrier %0d after core reset", c));
+    read_expect(ADDR_REVISION, REVISION_VALUE, "REVISION after core reset");
 
     wait_drain();
     $display("DROP after core reset: %0d %0d %0d %0d %0d %0d",
@@ -1474,7 +1479,8 @@ module prm_tb;
     end
 
     // errors
-    expect_error(1'b0, 12'h010, "read of an unmapped address");
+    expect_error(1'b0, 12'h014, "read of an unmapped address");
+    expect_error(1'b0, 12'h01C, "read of an unmapped address");
     expect_error(1'b0, 12'h0FC, "read of an unmapped address");
     expect_error(1'b0, carrier_addr(0, 6), "read of an unmapped carrier offset");
     expect_error(1'b0, carrier_addr(6, 0), "read of carrier 6");
@@ -1482,9 +1488,11 @@ module prm_tb;
     expect_error(1'b1, ADDR_ID, "write to ID");
     expect_error(1'b1, ADDR_STATUS, "write to STATUS");
     expect_error(1'b1, ADDR_BAD_DEST, "write to BAD_DEST");
+    expect_error(1'b1, ADDR_REVISION, "write to REVISION");
     expect_error(1'b1, carrier_addr(2, REG_SHORT), "write to SHORT");
     expect_error(1'b1, carrier_addr(3, REG_DROP), "write to DROP");
     read_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    read_expect(ADDR_REVISION, REVISION_VALUE, "REVISION after a write");
     read_expect(carrier_addr(2, REG_SHORT), 32'h0, "SHORT after a write", 32'hFFFF);
     write_ok(carrier_addr(4, REG_CFG), 32'hFFFF_FFFF);
     read_expect(carrier_addr(4, REG_CFG), CFG_MASK, "CFG with every bit written");
@@ -1823,6 +1831,7 @@ module prm_tb;
     #(APB_RESET_MIN);
     release_apb_reset();
     read_expect(carrier_addr(c, REG_CFG), 32'h0, "CFG after APB reset");
+    read_expect(ADDR_REVISION, REVISION_VALUE, "REVISION after APB reset");
     wait_pending($sformatf("APB reset %0d cycles into a commit", offset), polls);
     write_carrier(c, set_config(set, c));
     commit("commit after APB reset");
@@ -1843,6 +1852,7 @@ module prm_tb;
     wait_pending($sformatf("core reset %0d cycles into a commit", offset), polls);
     value = set_config(set, c);
     read_expect(carrier_addr(c, REG_CFG), value[31:0], "CFG after core reset");
+    read_expect(ADDR_REVISION, REVISION_VALUE, "REVISION after core reset");
     wait_drain();
   endtask
 
@@ -1865,6 +1875,7 @@ module prm_tb;
         release_apb_reset();
         apb_access(1'b0, ADDR_ID, 32'h0, data, slverr, 1'b1);
         if (data !== ID_VALUE || slverr !== 1'b0) fail($sformatf("ID read right after both resets returned %h", data));
+        read_expect(ADDR_REVISION, REVISION_VALUE, "REVISION after both resets");
       end
       begin
         #(core_reset_min);

@@ -27,7 +27,9 @@ package prm_tb_pkg;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_BAD_DEST = 12'h00C;
+  localparam logic [11:0] ADDR_REVISION = 12'h010;
   localparam logic [31:0] ID_VALUE = 32'h5052_4D31;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0000;
   localparam logic [31:0] CFG_MASK = 32'h01FF_01FF;
   localparam logic [31:0] GAIN_RESET = 32'h4000_4000;
 
