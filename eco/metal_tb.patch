@@ -16,13 +16,12 @@
    endfunction
  
    task automatic assert_core_reset();
-@@ -1099,9 +1101,11 @@ module prm_tb;
+@@ -1099,9 +1101,10 @@ module prm_tb;
  
    function automatic void note_access(apb_request_t request, logic [31:0] rdata, logic slverr);
      if (slverr !== 1'b0 && slverr !== 1'b1) fail($sformatf("apb_pslverr is %b", slverr));
 +    if (request.address == ADDR_STATUS && slverr === 1'b0 && rdata[31:2] !== {29'h0, commit_refused})
-+      fail($sformatf("STATUS %s returned %h, COMMIT_REFUSED should be %b", request.write ? "write" : "read", rdata,
-+                     commit_refused));
++      fail($sformatf("STATUS returned %h, COMMIT_REFUSED should be %b", rdata, commit_refused));
      if (request.write && slverr === 1'b0) note_write(request.address, request.data);
 -    if (!request.write && request.address == ADDR_STATUS && slverr === 1'b0 && rdata[31:2] !== 30'h0)
 -      fail($sformatf("STATUS reads %h, bits 31:2 should be 0", rdata));
@@ -30,7 +29,7 @@
      if (!request.write && request.address == ADDR_STATUS && slverr === 1'b0 && rdata[0] === 1'b0 && commit_pending) begin
        for (int c = 0; c < 6; c++) begin
          core_cfg[c] = committed[c];
-@@ -1114,6 +1118,7 @@ module prm_tb;
+@@ -1114,6 +1117,7 @@ module prm_tb;
    function automatic void note_write(logic [11:0] address, logic [31:0] data);
      int c;
      int register;
@@ -38,7 +37,7 @@
      if (address == ADDR_CTRL && data[0]) begin
        for (c = 0; c < 6; c++) begin
          if (core_cfg[c] != shadow[c]) core_valid[c] = 1'b0;
-@@ -1214,6 +1219,39 @@ module prm_tb;
+@@ -1214,6 +1218,39 @@ module prm_tb;
        fail($sformatf("%s at %h reads %h (pslverr %b), expected %h", what, address, data, slverr, expected));
    endtask
  
@@ -78,7 +77,7 @@
    task automatic expect_error(logic write, logic [11:0] address, string what);
      logic [31:0] data;
      logic slverr;
-@@ -1466,6 +1504,7 @@ module prm_tb;
+@@ -1466,6 +1503,7 @@ module prm_tb;
      int polls;
      int remaining;
      int open_count;
@@ -86,7 +85,7 @@
      load_case("commit");
      start_up();
  
-@@ -1486,7 +1525,6 @@ module prm_tb;
+@@ -1486,7 +1524,6 @@ module prm_tb;
      expect_error(1'b0, carrier_addr(6, 0), "read of carrier 6");
      expect_error(1'b1, 12'h040, "write to an unmapped address");
      expect_error(1'b1, ADDR_ID, "write to ID");
@@ -94,7 +93,7 @@
      expect_error(1'b1, ADDR_BAD_DEST, "write to BAD_DEST");
      expect_error(1'b1, ADDR_REVISION, "write to REVISION");
      expect_error(1'b1, carrier_addr(2, REG_SHORT), "write to SHORT");
-@@ -1496,6 +1534,9 @@ module prm_tb;
+@@ -1496,6 +1533,9 @@ module prm_tb;
      read_expect(carrier_addr(2, REG_SHORT), 32'h0, "SHORT after a write", 32'hFFFF);
      write_ok(carrier_addr(4, REG_CFG), 32'hFFFF_FFFF);
      read_expect(carrier_addr(4, REG_CFG), CFG_MASK, "CFG with every bit written");
@@ -104,7 +103,7 @@
  
      // a write changes its own register only
      for (int c = 0; c < 6; c++) begin
-@@ -1509,6 +1550,60 @@ module prm_tb;
+@@ -1509,6 +1549,75 @@ module prm_tb;
        end
      end
  
@@ -137,14 +136,8 @@
 +    void'(queue_write(ADDR_CTRL, 32'h1, 1'b1));
 +    take_writes(first, 2, 3'b010, "COMMIT while a commit is pending");
 +    wait_pending("commit with a refused COMMIT behind it", polls);
-+    first = queue_write(ADDR_CTRL, 32'h1, 1'b0);
-+    void'(queue_write(ADDR_STATUS, 32'h4, 1'b1));
-+    void'(queue_write(ADDR_CTRL, 32'h1, 1'b1));
-+    take_writes(first, 3, 3'b100, "clearing write, then a refused COMMIT");
-+    wait_pending("commit with a clearing write and a refused COMMIT behind it", polls);
-+    read_expect(ADDR_STATUS, 32'h6, "STATUS after a refused COMMIT right behind a clearing write");
 +
-+    // kept by a core reset, cleared by an APB reset
++    // kept by a core reset
 +    core_phase();
 +    assert_core_reset();
 +    read_expect(ADDR_STATUS, 32'h4, "STATUS during core reset", 32'hFFFF_FFFC);
@@ -152,6 +145,27 @@
 +    release_core_reset();
 +    wait_pending("reload with COMMIT_REFUSED set", polls);
 +    read_expect(ADDR_STATUS, 32'h6, "STATUS after a core reset");
++
++    // A commit may end before a third back-to-back transfer, so the refused
++    // COMMIT behind a clearing write is sent while a core reset holds the
++    // reload pending.
++    core_phase();
++    assert_core_reset();
++    repeat (12) @(posedge apb_clk);
++    apb_read(ADDR_STATUS, data, slverr);
++    if (data[0] === 1'b1) begin
++      first = queue_write(ADDR_STATUS, 32'h4, 1'b0);
++      void'(queue_write(ADDR_CTRL, 32'h1, 1'b1));
++      take_writes(first, 2, 3'b010, "clearing write, then a refused COMMIT");
++      read_expect(ADDR_STATUS, 32'h4, "STATUS after a refused COMMIT right behind a clearing write", 32'hFFFF_FFFC);
++    end else begin
++      $display("note: PENDING reads 0 during core reset, so the clearing write and refused COMMIT were not tried");
++    end
++    #(core_reset_min);
++    release_core_reset();
++    wait_pending("reload after a clearing write and a refused COMMIT", polls);
++
++    // cleared by an APB reset
 +    apb_phase();
 +    assert_apb_reset();
 +    #(APB_RESET_MIN);
@@ -165,7 +179,7 @@
      // set 0 through a commit, then a refused one during a core reset
      configure(0);
      core_phase();
-@@ -1518,6 +1613,7 @@ module prm_tb;
+@@ -1518,6 +1627,7 @@ module prm_tb;
      if (data[0] === 1'b1) begin
        for (int c = 0; c < 6; c++) write_carrier(c, set_config(1, c));
        expect_error(1'b1, ADDR_CTRL, "COMMIT while a reload is pending");
