@@ -111,6 +111,7 @@ $(TOP_EQ)/passed: $(TOP_EQ)/inputs
 include flow/lane/lane.mk
 include flow/top/top.mk
 include flow/update/update.mk
+include flow/metal/metal.mk
 
 # placed lane equivalence
 # The last netlist of the CI flow, with its scan flops, port buffers and

@@ -1,3 +1,6 @@
+[vars]
+design = "designs/prm_top.json"
+
 [files]
 synth = "build/synth_top/prm_top.v"
 def = "build/top/final.def"

@@ -1,3 +1,6 @@
+[vars]
+design = "designs/prm_top.json"
+
 # The frozen synthesis netlist holds withdrawn cells, which the updated
 # Liberty lacks, so the ECO writes it again with those cells mapped to kept
 # ones, and the layout is proved equal to that copy.

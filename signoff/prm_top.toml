@@ -1,6 +1,6 @@
 include = ["signoff/prm_top.limits.toml", "signoff/prm_top.power.toml", "signoff/prm_top.$variant.toml"]
 name = "prm_top-$variant"
-design = "designs/prm_top.json"
+design = "$design"
 
 [vars]
 variant = "base"

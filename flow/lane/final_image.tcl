@@ -9,5 +9,6 @@ gui::show {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  select -type Inst -name spare_* -highlight 1
   save_image -resolution 0.15 $::env(LANE_IMAGE)
 } false

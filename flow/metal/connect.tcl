@@ -12,10 +12,22 @@ read_spef $::env(METAL_START_SPEF)
 read_constraints
 puts "metal: timing before the change"
 report_scenes $top_scenes
+# worst slack of one scene, over its path groups
+proc scene_worst {scene path_delay} {
+  with_output_to_variable text {report_checks -path_delay $path_delay -scenes $scene -format end -group_path_count 1}
+  set worst ""
+  foreach {line slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "metal: no timed path in scene $scene"
+  }
+  return $worst
+}
 foreach scene $top_scenes {
-  puts [format "metal: before %s setup %.1f ps hold %.1f ps" $scene \
-    [sta::time_sta_ui [sta::worst_slack_cmd max [sta::find_scene $scene]]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min [sta::find_scene $scene]]]]
+  puts [format "metal: before %s setup %.1f ps hold %.1f ps" $scene [scene_worst $scene max] [scene_worst $scene min]]
 }
 
 # anchors
@@ -24,7 +36,7 @@ foreach scene $top_scenes {
 proc find_one {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
       lappend found $inst
     }
   }
@@ -42,15 +54,15 @@ proc pin_net {inst pin} {
   return $net
 }
 
-# the net behind a port's own buffer
+# a port's net, behind the buffers that it alone drives
 proc port_net {name} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
-  foreach iterm [$net getITerms] {
-    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      return [pin_net [$iterm getInst] Y]
-    }
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set net [pin_net $inst Y]
   }
-  error "metal: port $name has no buffer"
+  return $net
 }
 
 set signals {}
@@ -70,9 +82,9 @@ dict set signals loaded_n [pin_net [find_one {u_cfg_cdc.u_loaded_sync.q*}] QN]
 # next-state nets of the registers that change, taken off their D pins
 set targets [dict create \
   error_held [find_one {u_apb_regs.error_held*}] \
-  read0 [find_one {u_apb_regs.apb_prdata?0?*}] \
-  read1 [find_one {u_apb_regs.apb_prdata?1?*}] \
-  read2 [find_one {u_apb_regs.apb_prdata?2?*}]]
+  read0 [find_one {u_apb_regs.apb_prdata\[0\]*}] \
+  read1 [find_one {u_apb_regs.apb_prdata\[1\]*}] \
+  read2 [find_one {u_apb_regs.apb_prdata\[2\]*}]]
 dict for {name inst} $targets {
   dict set signals ${name}_old [pin_net $inst D]
 }
@@ -172,17 +184,30 @@ proc inst_center {inst} {
   list [$box xCenter] [$box yCenter]
 }
 
+# centre of a net's cell pins, where its wire already runs
 proc net_place {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [inst_center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    error "metal: net [$net getName] has no cell pins"
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# where a net is driven: its driving cell, or its port
+proc driver_place {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [inst_center [$iterm getInst]]
     }
   }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    return [list [$box xCenter] [$box yCenter]]
-  }
-  return [inst_center [[lindex [$net getITerms] 0] getInst]]
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 set free {}
@@ -193,13 +218,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc take_spare {kind place} {
+# The register-file islands serve first, since the change lies in the
+# register file, and the others only once they run out.
+proc take_spare {kind place {anywhere 0}} {
   global free
   if {![dict exists $free $kind] || ![llength [dict get $free $kind]]} {
     error "metal: no free $kind spare left"
   }
+  set candidates [lsearch -all -inline -glob [lmap inst [dict get $free $kind] {$inst getName}] spare_r*]
+  if {[llength $candidates] && !$anywhere} {
+    set candidates [lmap name $candidates {[ord::get_db_block] findInst $name}]
+  } else {
+    set candidates [dict get $free $kind]
+  }
   set best ""
-  foreach inst [dict get $free $kind] {
+  foreach inst $candidates {
     lassign [inst_center $inst] x y
     set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
     if {$best eq "" || $distance < $best_distance} {
@@ -250,13 +283,14 @@ dict set free flop [concat [dict get $free flop] $other_flops]
 dict set signals refused_n [pin_net $refused_flop QN]
 puts "metal: commit_refused is [$refused_flop getName]"
 
-# gates
 set used [dict create flop 1]
 set cells [list $refused_flop]
+
+# gates
 foreach {name kind inputs} $gates {
   set places {}
   foreach input $inputs {
-    lappend places [net_place [dict get $signals $input]]
+    lappend places [driver_place [dict get $signals $input]]
   }
   set target ""
   if {[string match *_d $name]} {
@@ -265,8 +299,10 @@ foreach {name kind inputs} $gates {
   }
   set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
   set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
-  set inst [take_spare $kind [list $x $y]]
+  set inst [take_spare $kind [list $x $y] 1]
   lappend cells $inst
+  puts [format "metal: %-24s %-26s at x %6.1f um, y %5.1f um" $name [$inst getName] \
+    [expr {[lindex [inst_center $inst] 0] / double($dbu)}] [expr {[lindex [inst_center $inst] 1] / double($dbu)}]]
   dict incr used $kind
 
   foreach pin [dict get $pins $kind] input $inputs {
@@ -281,10 +317,46 @@ foreach {name kind inputs} $gates {
   $inst setDoNotTouch 1
 }
 
+# taps
+# A net whose new loads lie more than twice the reach from its driver takes
+# them through a spare buffer next to the driver, large ones first, so that
+# no weak driver, a hold buffer or a x1 spare, meets a long added wire.
+set tap_limit [expr {2 * $spare_reach * $dbu}]
+foreach signal [lsort [dict keys $signals]] {
+  set net [dict get $signals $signal]
+  set driver [driver_place $net]
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $cells $inst] < 0 || [$iterm isOutputSignal]} continue
+    lassign [inst_center $inst] x y
+    if {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) > $tap_limit} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} continue
+  set kind buf_large
+  if {![llength [dict get $free buf_large]]} {
+    set kind buf_small
+  }
+  set buffer [take_spare $kind $driver 1]
+  lappend cells $buffer
+  dict incr used $kind
+  set tap [odb::dbNet_create $block metal_${signal}_tap]
+  foreach iterm $far {
+    reconnect $iterm $tap
+  }
+  reconnect [$buffer findITerm A] $net
+  reconnect [$buffer findITerm Y] $tap
+  $buffer setDoNotTouch 1
+  puts [format "metal: tap %-21s %-26s at x %6.1f um for %d loads" $signal [$buffer getName] \
+    [expr {[lindex [inst_center $buffer] 0] / double($dbu)}] [llength $far]]
+}
+
 # metal revision 1
 # Bit 0 moves from its tie-low cell to the tie-high cell beside it.
-set bit_low [find_one {u_apb_regs.g_metal*0*.u_bit.u_tie_low}]
-set bit_high [find_one {u_apb_regs.g_metal*0*.u_bit.u_tie_high}]
+set bit_low [find_one {u_apb_regs.g_metal\[0\].u_bit.u_tie_low}]
+set bit_high [find_one {u_apb_regs.g_metal\[0\].u_bit.u_tie_high}]
 set bit_net [pin_net $bit_low L]
 reconnect [$bit_low findITerm L] NULL
 reconnect [$bit_high findITerm H] $bit_net
@@ -323,9 +395,7 @@ read_constraints
 puts "metal: timing after the change"
 report_scenes $top_scenes
 foreach scene $top_scenes {
-  puts [format "metal: after %s setup %.1f ps hold %.1f ps" $scene \
-    [sta::time_sta_ui [sta::worst_slack_cmd max [sta::find_scene $scene]]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min [sta::find_scene $scene]]]]
+  puts [format "metal: after %s setup %.1f ps hold %.1f ps" $scene [scene_worst $scene max] [scene_worst $scene min]]
 }
 report_checks -path_delay max -through [get_pins -of_objects [get_nets metal_*]] -format end -group_path_count 5
 report_checks -path_delay min -through [get_pins -of_objects [get_nets metal_*]] -format end -group_path_count 5

@@ -10,5 +10,6 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/Fill cell" visible false
   gui::set_display_controls "Misc/Instances/Names" visible true
+  select -type Inst -name spare_* -highlight 1
   save_image -resolution 0.4 $::env(TOP_IMAGE)
 } false
