@@ -7,7 +7,7 @@ include flow/kit_update.mk
 include tools/tools.mk
 
 .PHONY: all synth-lane synth-top eq-lane eq-lane-placed eq-top ci ci-model ci-function ci-lane ci-early FORCE
-.PHONY: signoff signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-checks
+.PHONY: signoff signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-metal signoff-checks
 
 all: synth-lane synth-top eq-lane eq-top
 
@@ -170,7 +170,7 @@ ci-early: lane-place synth-top
 # Both levels from the RTL to GDS, the sign-off command on each, lane first,
 # then the project's own checks. -k lets every check run and report.
 signoff:
-	$(MAKE) -k signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-checks
+	$(MAKE) -k signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-metal signoff-checks
 
 SIGNOFF_RECORD ?= --record
 
@@ -187,8 +187,13 @@ signoff-lane-eco: eco-lane
 signoff-top-eco: eco-top
 	$(SIGNOFF) run signoff/prm_top.toml -D variant=eco $(SIGNOFF_RECORD)
 
+# metal revision 1 of the top, on the routed base top and the base lanes
+signoff-top-metal: metal-copy metal-synth metal-gds metal-image
+	$(SIGNOFF) run signoff/prm_top.toml -D variant=metal $(SIGNOFF_RECORD)
+
 signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane check-read-latency check-flat check-vt-final \
                 check-flat-eco check-vt-final-eco check-scan-lane-eco check-scan-top-eco check-reset-x-eco \
-                check-kit-update check-eco-withdrawn check-eco-macros check-eco-util-lane report-scan-enable
+                check-kit-update check-eco-withdrawn check-eco-macros check-eco-util-lane report-scan-enable \
+                check-scan-top-metal check-reset-x-metal check-flat-metal check-vt-final-metal
 
 FORCE:

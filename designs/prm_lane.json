@@ -34,6 +34,7 @@
   "bench": {
     "top": "prm_tb",
     "files": [
+      "rtl/prm_metal_bit.sv",
       "rtl/prm_apb_regs.sv",
       "rtl/prm_cfg_cdc.sv",
       "rtl/prm_distributor.sv",

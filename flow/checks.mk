@@ -254,3 +254,40 @@ report-scan-enable:
 	$(call scan_enable_report,top,$(SCAN_ENABLE_TOP_DIR),SS,$(SCAN_ENABLE_LANE_DIR)/prm_lane_SS.lib)
 	$(call scan_enable_report,top,$(SCAN_ENABLE_TOP_DIR),FF,$(SCAN_ENABLE_LANE_DIR)/prm_lane_FF.lib)
 	test $$(wc -l < $(CHECKS)/scan_enable.txt) -eq 4
+
+# metal revision 1 of the top, with the base lanes
+CHECK_METAL_TOP_DB ?= build/metal/top/final.odb
+FLAT_METAL_TOP_OUT ?= build/signoff/prm_top-metal
+FLAT_METAL_SDC_DIR ?= build/handoff/metal/sdc
+
+.PHONY: check-scan-top-metal check-reset-x-metal check-flat-metal check-vt-final-metal
+
+$(CHECKS)/metal/top/prm_top.v: $(CHECK_METAL_TOP_DB) scripts/scan_shift.tcl
+	mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(PNR) -exit scripts/scan_shift.tcl 2>&1 | tee $(@D)/netlist.log
+	test -s $@
+
+$(CHECKS)/metal/top/scan/scan_shift.f: $(CHECKS)/metal/top/prm_top.v $(CHECKS)/lane/prm_lane.v \
+    scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	$(call scan_prepare,$(CHECKS)/metal/top/scan,$(CHECKS)/metal/top/prm_top.v $(CHECKS)/lane/prm_lane.v,prm_top,$(CHECK_TOP_CHAINS),core_clk apb_clk)
+
+check-scan-top-metal: $(CHECKS)/metal/top/scan/scan_shift.f
+	$(call scan_shift,$(CHECKS)/metal/top/scan)
+
+# the patched RTL top with the base lane's netlist
+check-reset-x-metal: $(CHECKS)/lane/scan/netlist.f $(METAL)/prm_top.json
+	mkdir -p $(CHECKS)/metal/reset
+	printf '%s\n' $(abspath $(CHECK_CELLS) $(CHECK_SRAM_MODELS) $(METAL_RTL) $(CHECK_RESET_BENCH)) \
+	    > $(CHECKS)/metal/reset/rtl.f
+	$(call simulate,$(CHECKS)/metal/reset/rtl.f,four_state_reset_top) 2>&1 | tee $(CHECKS)/metal/reset/rtl.log
+	grep -q '^reset: PASS' $(CHECKS)/metal/reset/rtl.log
+
+check-flat-metal: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat_metal/$(run).passed)
+
+$(CHECKS)/flat_metal/%.passed: scripts/flat_timing.tcl $(FLAT_METAL_SDC_DIR)/prm_top_func.sdc $(FLAT_METAL_SDC_DIR)/prm_top_shift.sdc FORCE
+	rm -f $@
+	$(call flat_timing,$(call flat_mode,$*),$(call flat_corner,$*),$(FLAT_METAL_SDC_DIR),$(KIT_LIBS_$(call flat_corner,$*)),$(FLAT_LANE_OUT),$(FLAT_METAL_TOP_OUT),$(CHECKS)/flat_metal/$*.log)
+	touch $@
+
+check-vt-final-metal:
+	$(TCLSH) scripts/vt_share.tcl $(FLAT_METAL_TOP_OUT)/layout/final.v -slvt_limit $(SLVT_LIMIT) -async_scope '$(TOP_ASYNC_SCOPE)'

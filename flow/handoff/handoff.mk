@@ -4,7 +4,7 @@ HANDOFF_THREADS = 4
 HANDOFF_CORNERS = $(KIT_CORNERS)
 HANDOFF_MODES = func shift
 HANDOFF_LEVELS = lane top
-HANDOFF_DESIGNS = base eco
+HANDOFF_DESIGNS = base eco metal
 
 # databases of each design
 HANDOFF_base_lane = build/lane
@@ -13,11 +13,15 @@ HANDOFF_base_hint = make lane top-gds builds it
 HANDOFF_eco_lane ?= build/eco/lane
 HANDOFF_eco_top ?= build/eco/top
 HANDOFF_eco_hint = the kit-update ECO builds it
+HANDOFF_metal_lane = build/lane
+HANDOFF_metal_top ?= build/metal/top
+HANDOFF_metal_hint = make metal-top metal-gds builds it
 
 # libraries of each design and corner
 # The ECO reads the updated kit where its make include defines it.
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval HANDOFF_base_libs_$(corner) = $(KIT_LIBS_$(corner)))\
+  $(eval HANDOFF_metal_libs_$(corner) = $(KIT_LIBS_$(corner)))\
   $(eval HANDOFF_eco_libs_$(corner) ?= $(or $(KIT_UPDATE_LIBS_$(corner)),$(KIT_LIBS_$(corner)))))
 
 # $(1) design, $(2) level, $(3) corner
@@ -174,8 +178,9 @@ endef
 
 $(foreach design,$(HANDOFF_DESIGNS),$(eval $(call handoff_manifest_rules,$(design))))
 
-.PHONY: handoff handoff-base handoff-eco
+.PHONY: handoff handoff-base handoff-eco handoff-metal
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-metal
 handoff-base: $(HANDOFF)/base/MANIFEST.txt
 handoff-eco: $(HANDOFF)/eco/MANIFEST.txt
+handoff-metal: $(HANDOFF)/metal/MANIFEST.txt
