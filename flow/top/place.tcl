@@ -117,9 +117,12 @@ set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $top_clock_ports} continue
-  set cells [lmap iterm [$net getITerms] {[$iterm getInst] getMaster}]
-  if {![llength $cells]} continue
-  if {[lsearch -regexp -not [lmap cell $cells {$cell getName}] {^(BUF|INV)}] < 0} continue
+  # An inverter or a synthesis buffer is no port buffer, since repair may
+  # fold it into the logic, so only a held buffer counts.
+  set insts [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {![llength $insts]} continue
+  if {[llength $insts] == 1 && [regexp {^BUF} [[[lindex $insts 0] getMaster] getName]] &&
+      [[lindex $insts 0] isDoNotTouch]} continue
   set box [$bterm getBBox]
   set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
   set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
