@@ -194,6 +194,6 @@ signoff-top-metal: metal-copy metal-synth metal-gds metal-image
 signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane check-read-latency check-flat check-vt-final \
                 check-flat-eco check-vt-final-eco check-scan-lane-eco check-scan-top-eco check-reset-x-eco \
                 check-kit-update check-eco-withdrawn check-eco-macros check-eco-util-lane report-scan-enable \
-                check-scan-top-metal check-reset-x-metal check-flat-metal check-vt-final-metal
+                check-scan-top-metal check-reset-x-metal check-flat-metal check-vt-final-metal report-clock-arrival
 
 FORCE:

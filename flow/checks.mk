@@ -291,3 +291,25 @@ $(CHECKS)/flat_metal/%.passed: scripts/flat_timing.tcl $(FLAT_METAL_SDC_DIR)/prm
 
 check-vt-final-metal:
 	$(TCLSH) scripts/vt_share.tcl $(FLAT_METAL_TOP_OUT)/layout/final.v -slvt_limit $(SLVT_LIMIT) -async_scope '$(TOP_ASYNC_SCOPE)'
+
+# clock arrival at the six lane pins and the lanes' lag behind the top's
+# registers, flat, at SS and FF, for the base and the metal top
+.PHONY: report-clock-arrival
+
+# $(1) corner, $(2) constraints folder, $(3) top sign-off folder, $(4) report
+define clock_arrival_report
+	CLOCK_CORNER=$(1) CLOCK_LIBS="$(KIT_LIBS_$(1)) $(KIT_SRAM_LIBS)" CLOCK_SDC=$(2)/prm_top_func.sdc \
+	    CLOCK_LANE_NETLIST=$(FLAT_LANE_OUT)/layout/final.v CLOCK_TOP_NETLIST=$(3)/layout/final.v \
+	    CLOCK_LANE_SPEF=$(FLAT_LANE_OUT)/parasitics/$(1).spef CLOCK_TOP_SPEF=$(3)/parasitics/$(1).spef \
+	    $(PNR) -threads 4 -exit scripts/clock_arrival.tcl 2>&1 | tee $(CHECKS)/clock_arrival.log | grep '^clock' >> $(4)
+	grep -q '^clock arrival: done' $(CHECKS)/clock_arrival.log
+endef
+
+report-clock-arrival: $(FLAT_SDC_DIR)/prm_top_func.sdc $(FLAT_METAL_SDC_DIR)/prm_top_func.sdc scripts/clock_arrival.tcl
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/clock_arrival.txt $(CHECKS)/clock_arrival_metal.txt
+	$(call clock_arrival_report,SS,$(FLAT_SDC_DIR),$(FLAT_TOP_OUT),$(CHECKS)/clock_arrival.txt)
+	$(call clock_arrival_report,FF,$(FLAT_SDC_DIR),$(FLAT_TOP_OUT),$(CHECKS)/clock_arrival.txt)
+	$(call clock_arrival_report,SS,$(FLAT_METAL_SDC_DIR),$(FLAT_METAL_TOP_OUT),$(CHECKS)/clock_arrival_metal.txt)
+	$(call clock_arrival_report,FF,$(FLAT_METAL_SDC_DIR),$(FLAT_METAL_TOP_OUT),$(CHECKS)/clock_arrival_metal.txt)
+	cat $(CHECKS)/clock_arrival.txt $(CHECKS)/clock_arrival_metal.txt

@@ -27,7 +27,7 @@ proc arrival {pin} {
 # A lane's clock pin is a hierarchical pin, so its arrival is read at the
 # first cell pins inside, at the root of the lane's tree.
 proc pin_arrival {lane} {
-  set loads [get_pins -of_objects [get_nets u_lane_$lane/core_clk] -leaf -filter "direction == input"]
+  set loads [get_pins -of_objects [get_nets u_lane_$lane/core_clk] -filter "direction == input && is_hierarchical == 0"]
   if {![llength $loads]} {
     error "clock arrival: nothing inside u_lane_$lane/core_clk"
   }
