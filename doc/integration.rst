@@ -465,7 +465,9 @@ Hand-off
 --------
 
 ``make handoff`` writes one folder per design, ``build/handoff/base`` for
-the frozen design and ``build/handoff/eco`` for the kit-update ECO. A file
+the frozen design, ``build/handoff/eco`` for the kit-update ECO and
+``build/handoff/metal`` for metal revision 1 of the top with the base
+lane. A file
 is redone when the content of its inputs changes. Each folder holds:
 
 .. list-table::
@@ -696,6 +698,68 @@ as those of the frozen design, written from the final databases of
 eco-lane-4 and eco-top-4. Their Liberty views and SPEF come from the
 updated kit, and their netlists are among those that the withdrawn-cell
 check read. A chip built with the ECO takes every view from this folder.
+
+Metal revision and spare cells
+------------------------------
+
+Release 1.1 reads its metal revision from REVISION (0x010, bits 7:0 METAL,
+interface document). The base layout reads 0 and metal revision 1 reads 1.
+Software reads REVISION once after the APB reset and uses STATUS bit 2
+(COMMIT_REFUSED) only where METAL is 1 or more. Each METAL bit has a
+tie-high and a tie-low cell side by side in one row above the register
+file (``u_apb_regs.g_metal[n].u_bit``), and a metal change sets a bit by
+moving its net from one to the other.
+
+Both levels carry islands of spare cells in their base layers, all LVT
+kept cells of the kit, with every gate input on a tie-low cell of the
+island, gate outputs open, and one ``SDFHx1`` per island (none in the
+band) whose D is tied and which sits in a scan chain like every other
+flop. The places are the island centres in the routed databases of runs
+lane-route-6 and top-route-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Cells of each
+     - Centres (um)
+     - Flip-flop clock
+   * - lane
+     - ``l0`` to ``l11``
+     - 6 NAND2x1, 6 NOR2x1, 4 AOI22x1, 4 OAI22x1, 4 XOR2x1, 6 INVx1,
+       3 INVx4, 6 BUFx2, 4 BUFx4, 1 SDFHx1, 4 TIELOx1
+     - x 32.1 and 62.9, y 23.1, 69.0, 114.9, 160.8, 206.7 and 252.6
+     - ``core_clk``
+   * - top strip
+     - ``s0`` to ``s11``
+     - 4 NAND2x1, 4 NOR2x1, 3 AOI22x1, 3 OAI22x1, 3 XOR2x1, 4 INVx1,
+       2 INVx4, 3 BUFx2, 3 BUFx4, 1 SDFHx1, 3 TIELOx1
+     - y 12.0, x 27.5 to 606.2 every 52.6
+     - ``core_clk``
+   * - top register file
+     - ``r0``, ``r1``, ``r2``
+     - as a lane island
+     - y 10.6, x 215.0, 230.0 and 245.0
+     - ``apb_clk``, ``apb_clk``, ``core_clk``
+   * - top north band
+     - ``b0`` to ``b8``
+     - one of each gate kind, 1 TIELOx1, no flip-flop
+     - y 303.3, x 36.2 to 597.5 every 70.2
+     - none
+
+A lane holds 528 spares and the top 573, about 2% of the cells of each.
+Every cell of the placed lane lies within 38.6 um, and every cell of the
+placed top within 38.0 um, of a spare of each kind that its place needs.
+Cells are named ``spare_<island>_<kind>_<n>`` and ties
+``spare_<island>_tie_<n>``.
+
+Metal revision 1 used 51 spares of the top, all from the strip and the
+register-file islands: ``spare_r0_flop_0`` as ``commit_refused`` and 50
+gates and buffers (``runs/metal_top.rst``). Its views are in
+``build/handoff/metal``, with the base lane's. It changes no cell and no
+base layer, and it holds the base design's port budgets, so a chip that
+takes it changes only the top's GDS, netlist, SPEF and timing views.
 
 Estimates
 ---------

@@ -365,3 +365,58 @@ Records of the runs marked with a name are in this folder.
      - n/a
      - 52.70% to 52.93% utilization
      - eco_lane.rst
+   * - lane-route-6
+     - lane
+     - 5b600ec
+     - release 1.1 base, 12 spare islands in the chains; whole sign-off PASS
+     - +37.1 (sign-off)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 51.99% utilization
+     - spare_cells.rst
+   * - top-route-4
+     - top
+     - 5b600ec
+     - release 1.1 base, 24 spare islands and the METAL ties; sign-off FAIL on port_buffers (4 APB inputs)
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - spare_cells.rst
+   * - top-route-5
+     - top
+     - bf93353
+     - top-route-4 with every port buffered; flow timing +55.6 setup, +19.1 hold
+     - +55.6 (flow)
+     - 0
+     - +19.1 (FF, flow)
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - spare_cells.rst
+   * - eco-lane-5
+     - lane
+     - 2a6437a
+     - kit-update ECO on lane-route-6; whole sign-off PASS
+     - +29.6 (flow)
+     - 0
+     - +10.8 (flow)
+     - 0
+     - 0
+     - 52.78% utilization
+     - spare_cells.rst
+   * - metal-top-1
+     - top
+     - 2a6437a
+     - metal revision 1 on top-route-5, 51 spares, 89 nets rerouted; sign-off without DRC, 30 of 30 PASS
+     - +54.1 (sign-off)
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - metal_top.rst
