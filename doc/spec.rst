@@ -607,11 +607,12 @@ distributor, the merge paths and each lane's ``prm_rsv_gen`` under its
 lane. The register file and ``prm_cfg_cdc`` sit at the west end. The
 strip's height is set by the lane buses that it carries and not by its
 cells, which fill about a fifth of it. The top's own logic is 17,084 cells
-as synthesized for release 1.0, against the 15,000 first planned. The
-difference is the holding register of the configuration transfer (492
-flops, section Configuration transfer) and its read path, and the plan takes
-the measured size. The spare cells (section Spare cells) are counted on
-their own.
+as synthesized for release 1.0 and 17,195 for release 1.1, which adds the
+REVISION register, against the 15,000 first planned. The difference is
+mostly the holding register of the configuration transfer (492 flops,
+section Configuration transfer) and its read path, and the plan takes the
+measured size. The 573 spare cells and their ties (section Spare cells)
+are counted on their own.
 Standard-cell rows exist in the strip and in a band of 24 rows along the
 north edge, two rows above the lanes. Every scan port of the lanes must
 meet a buffer at the top, and without rows near the north edge these ports
