@@ -9,11 +9,11 @@ module prm_metal_bit #(
   logic high;
   logic low;
 
-  TIEHIx1_ASAP7_75t_L u_tie_high (
+  TIEHIx1_ASAP7_75t_R u_tie_high (
     .H(high)
   );
 
-  TIELOx1_ASAP7_75t_L u_tie_low (
+  TIELOx1_ASAP7_75t_R u_tie_low (
     .L(low)
   );
 

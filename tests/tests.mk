@@ -1,5 +1,6 @@
 TESTS_OUT ?= build/tests
-TEST_MODELS = $(sort $(wildcard tb/models/*.v)) $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TEST_MODELS = $(sort $(wildcard tb/models/*.v)) $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+              $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 .PHONY: test-long-count test-long-count-fails
 

@@ -14,6 +14,7 @@ rtl/prm_lane_symbol_setup.sv
 rtl/prm_sram_128x64.sv
 rtl/prm_sram_256x64.sv
 rtl/prm_lane.sv
+rtl/prm_metal_bit.sv
 rtl/prm_apb_regs.sv
 rtl/prm_cfg_cdc.sv
 rtl/prm_distributor.sv
@@ -27,4 +28,5 @@ rtl/prm_top.sv
 tb/models/fakeram7_128x64.v
 tb/models/fakeram_256x64.v
 ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 tests/read_latency/read_latency_tb.sv
