@@ -244,6 +244,27 @@ proc take_spare {kind place {anywhere 0}} {
   return $best
 }
 
+# the kind, of those given, whose nearest free spare is nearest, the first
+# kind winning within one site row of length
+proc nearest_kind {kinds place} {
+  global free
+  set best ""
+  foreach kind $kinds {
+    foreach inst [dict get $free $kind] {
+      lassign [inst_center $inst] x y
+      set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+      if {$best eq "" || $distance < $best_distance - 5000} {
+        set best $kind
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "metal: no free spare of $kinds left"
+  }
+  return $best
+}
+
 # pin changes on held nets and cells
 proc reconnect {iterm net} {
   set inst [$iterm getInst]
@@ -287,14 +308,34 @@ set used [dict create flop 1]
 set cells [list $refused_flop]
 
 # gates
+# The APB inputs and the APB reset enter at the west end, and the registers
+# that change sit by the register file. A gate fed only from the west end is
+# placed by its inputs' drivers, so the decode and access terms are formed
+# there. Any other gate is placed by its inputs from the register file and
+# by its register, and takes the west terms over a tapped wire.
+set west {}
+foreach signal [dict keys $signals] {
+  dict set west $signal [expr {[regexp {^(address[0-9]+|write|select|enable|data2|reset_n)$} $signal]}]
+}
 foreach {name kind inputs} $gates {
-  set places {}
-  foreach input $inputs {
-    lappend places [driver_place [dict get $signals $input]]
-  }
   set target ""
   if {[string match *_d $name]} {
     set target [expr {$name eq "refused_d" ? $refused_flop : [dict get $targets [string range $name 0 end-2]]}]
+  }
+  set from_west [expr {$target eq ""}]
+  foreach input $inputs {
+    if {![dict get $west $input]} {
+      set from_west 0
+    }
+  }
+  dict set west $name $from_west
+  set places {}
+  foreach input $inputs {
+    if {$from_west || ![dict get $west $input]} {
+      lappend places [driver_place [dict get $signals $input]]
+    }
+  }
+  if {$target ne ""} {
     lappend places [inst_center $target]
   }
   set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
@@ -318,10 +359,12 @@ foreach {name kind inputs} $gates {
 }
 
 # taps
-# A net whose new loads lie more than twice the reach from its driver takes
-# them through a spare buffer next to the driver, large ones first, so that
-# no weak driver, a hold buffer or a x1 spare, meets a long added wire.
-set tap_limit [expr {2 * $spare_reach * $dbu}]
+# A net whose new loads lie beyond the reach from its driver takes them
+# through a spare buffer next to the driver, large ones first, so that no
+# weak driver, a hold buffer or a x1 spare, meets a long added wire. At
+# twice the reach, a x1 gate 74 um from a new load still gave 479 ps of
+# slew at SS.
+set tap_limit [expr {$spare_reach * $dbu}]
 foreach signal [lsort [dict keys $signals]] {
   set net [dict get $signals $signal]
   set driver [driver_place $net]
@@ -335,10 +378,7 @@ foreach signal [lsort [dict keys $signals]] {
     }
   }
   if {![llength $far]} continue
-  set kind buf_large
-  if {![llength [dict get $free buf_large]]} {
-    set kind buf_small
-  }
+  set kind [nearest_kind {buf_large buf_small} $driver]
   set buffer [take_spare $kind $driver 1]
   lappend cells $buffer
   dict incr used $kind
@@ -399,4 +439,9 @@ foreach scene $top_scenes {
 }
 report_checks -path_delay max -through [get_pins -of_objects [get_nets metal_*]] -format end -group_path_count 5
 report_checks -path_delay min -through [get_pins -of_objects [get_nets metal_*]] -format end -group_path_count 5
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts $electrical
+set misses [regexp -all {VIOLATED} $electrical]
+if {$misses} {
+  error "metal: $misses slew, load or fanout misses after the change"
+}
