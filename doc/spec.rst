@@ -1227,14 +1227,17 @@ with the names of the patched RTL:
 
 PENDING is formed again from the registers behind it (the request, the
 synchronized acknowledge and the synchronized loaded flag), because its net
-has no name after synthesis. The change takes 13 NOR, 10 NAND, 11
-inverters, 4 AOI22 and one flip-flop. Each gate takes the free spare of its
-kind nearest to the drivers of its inputs and, for a gate that ends at a
-register, to that register, so the address decode lies by the APB ports at
-the west end and the rest by the register file. A net whose new loads lie
-more than twice the reach (78 um) from its driver takes them through a
-spare large buffer beside the driver, so that no weak driver (a hold
-buffer, or a x1 spare) meets a long added wire. The new
+has no name after synthesis. The logic takes 13 NOR, 10 NAND, 11
+inverters, 4 AOI22 and one flip-flop. The APB inputs and the APB reset
+enter at the west end, while the registers that change sit by the register
+file. A gate fed only from the west end therefore takes the free spare of
+its kind nearest to its inputs' drivers, so that the address decode and the
+access terms are formed by the ports. Any other gate takes the spare
+nearest to its inputs from the register file and to its register. A net
+whose new loads lie beyond the reach (39 um) from its driver takes them
+through the nearest free spare buffer, large or small, so that no weak
+driver (a hold buffer, or a x1 spare) meets a long added wire, and the
+stage fails on any slew, load or fanout miss of the changed top. The new
 register is a spare flip-flop on ``apb_clk`` that is already in chain 51,
 so its scan input, scan enable and chain stay as they were. It keeps its
 spare name.

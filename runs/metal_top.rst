@@ -3,17 +3,18 @@ Metal revision 1 of the top
 
 Metal revision 1 (specification, section Metal revision 1) is made by
 ``flow/metal/connect.tcl`` on the routed base top of release 1.1, with the
-base lanes. These runs built it in the working build folder on the base of
-runs lane-route-6 and top-route-5.
+base lanes. The logic is fixed by the patched RTL: one flip-flop and 38
+gates. What took three attempts is where the gates go and how the long
+runs are driven.
 
-First versions
---------------
+First attempt, working build
+----------------------------
 
-The first version took for each gate the free spare nearest to the centre
-of the pins of its input nets, and chose only among the register-file
-islands r0 to r2 while they had spares. It routed clean, but the flow's
-report of the changed top showed slew misses at SS on nets whose driver is
-far from the register file::
+Each gate took the free spare nearest to the centre of the pins of its
+input nets, and only the register-file islands r0 to r2 served while they
+had spares. The change routed clean, but the flow's report of the changed
+top showed slew misses at SS on nets whose driver is far from the register
+file::
 
     spare_r0_nand2_1/B                    320.00  683.40 -363.40 (VIOLATED)
     rebuffer398/Y                         320.00  677.13 -357.13 (VIOLATED)
@@ -21,14 +22,37 @@ far from the register file::
 
 The APB inputs reach the strip through hold buffers (``HB1xp67``) near the
 west end, and the APB reset synchronizer sits at the west edge, 215 um from
-island r0. Each added load there hung a long wire on a weak driver. The
-fix places each gate by the drivers of its inputs, so the address decode
-lies by the ports, and takes any net whose new loads lie more than twice
-the reach (78 um) from its driver through a spare large buffer beside the
-driver. The report then showed no slew, load or fanout miss.
+island r0. Each added load there hung a long wire on a weak driver.
 
-Run metal-top-1
----------------
+Second attempt, run metal-top-2 (clean-4)
+-----------------------------------------
+
+Each gate took the spare nearest to its inputs' drivers, and a net whose
+new loads lay more than twice the reach (78 um) from its driver took them
+through a spare large buffer. The flow's report still held one miss, which
+the stage then did not stop on, and the sign-off of clean-4 failed on it::
+
+    FAIL  electrical   11 of 13 items passed, 101 s
+            fail slew/func/SS: 1 pins over; worst spare_s2_nand2_0/A 0.4785 ns (at most 0.32)
+
+That NAND gate joined the error flag's old next-state net, driven by a x1
+gate by the register file, with the STATUS write decode from the west end,
+and sat halfway between them, 74 um from the first driver. Every other
+check of that run passed, the frozen check, equivalence with the patched
+RTL's synthesis and the bench among them.
+
+Third attempt, run metal-top-3
+------------------------------
+
+A gate fed only from the west end (the APB inputs and the APB reset) now
+sits by its inputs' drivers, so the address decode and the access terms are
+formed by the ports. Any other gate sits by its inputs from the register
+file and by its register. A net whose new loads lie beyond the reach (39
+um) from its driver takes them through the nearest free spare buffer of
+either size, and the stage fails on any slew, load or fanout miss of the
+changed top. The working build then read no miss, and the sign-off's
+electrical, slack, frozen, equivalence, register-level and structure checks
+passed on it (``--only``, run so_metal_e).
 
 .. list-table::
    :header-rows: 1
@@ -45,13 +69,16 @@ Run metal-top-1
      - 11
    * - ``AOI22x1``
      - 4
-   * - ``BUFx4`` (long runs)
-     - 12
+   * - ``BUFx4`` (taps)
+     - 9
+   * - ``BUFx2`` (taps)
+     - 9
    * - total
-     - 51
+     - 57
 
-METAL bit 0 moved from its tie-low cell to the tie-high cell beside it.
-The router rerouted 89 nets, with no routing or antenna violation. Each
+The gates came from islands s0 to s3 and r0, the flip-flop from r0. METAL
+bit 0 moved from its tie-low cell to the tie-high cell beside it. The
+router rerouted 95 nets, with no routing or antenna violation. Each
 changed net and used cell is listed in ``build/metal/top/changes.txt``.
 
 The flow's own timing, before and after the change, on extracted wires:
@@ -65,39 +92,30 @@ The flow's own timing, before and after the change, on extracted wires:
      - Hold before (ps)
      - Hold after (ps)
    * - func SS
-     - 55.6
-     - 55.5
-     - 51.8
-     - 51.8
+     - 50.4
+     - 50.2
+     - 45.6
+     - 45.6
    * - func FF
-     - 260.2
-     - 260.7
-     - 19.1
-     - 19.1
+     - 257.2
+     - 257.3
+     - 17.6
+     - 17.6
    * - shift SS
-     - 408.3
-     - 408.3
-     - 51.8
-     - 51.8
+     - 508.8
+     - 437.0
+     - 45.6
+     - 45.6
    * - shift FF
-     - 680.9
-     - 680.9
-     - 19.1
-     - 19.1
+     - 732.9
+     - 700.2
+     - 17.6
+     - 17.6
 
-Every new path is on ``apb_clk`` at 10 ns, so the worst paths of each scene,
-which are on ``core_clk``, hardly move.
-A sign-off run of the variant ``metal`` without the DRC deck (``--only``
-every other check) passed all 30 checks that it ran: the bench of the
-patched RTL, equivalence with the patched RTL's own synthesis, the
-register-level check against the patched RTL, structure, crossings and the
-frozen check among them. Its frozen figures::
-
-    cells_added 0  cells_moved 0  cells_resized 0  cells_removed 1  nets_rerouted 92
-
-Both netlists that the frozen check wrote hold the same instances at the
-same places. The one cell that the final netlist shows with no connection
-is the tie-low cell of METAL bit 0, which the figure counts as removed.
-The check counts 92 rerouted nets against the 89 that the change's own
-record lists, because the router also moved wires of nets that the change
-did not touch.
+The worst paths of the functional scenes are on ``core_clk`` and hardly
+move. The new APB paths keep more than 4 ns at 10 ns. The worst setup path
+in shift mode is the 943 ps bound from the APB reset synchronizer to the
+first stage of the core side's synchronizer of it
+(``u_cfg_cdc.u_apb_running_sync.meta``). The change hangs one more input on
+the synchronizer's output net, which cost that path 72 ps at SS and left it
+437 ps of slack.
