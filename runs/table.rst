@@ -420,3 +420,47 @@ Records of the runs marked with a name are in this folder.
      - 0
      - die 633.7 x 307.8
      - metal_top.rst
+   * - top-route-6
+     - top
+     - 7c72283
+     - top-route-5 with the METAL ties in RVT; clean-4 gave the same DEF; whole sign-off PASS
+     - +50.9 (sign-off)
+     - 0
+     - +17.0 (FF)
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - spare_cells.rst, signoff_top.txt
+   * - eco-top-6
+     - top
+     - 7c72283
+     - clean-4: kit-update ECO on top-route-6 with eco-lane-5's views; whole sign-off PASS
+     - +47.7 (sign-off)
+     - 0
+     - +17.2 (FF)
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - signoff_top_eco.txt
+   * - metal-top-2
+     - top
+     - 7c72283
+     - clean-4: metal revision 1 on top-route-6, taps at twice the reach; sign-off FAIL on one slew (479 ps at spare_s2_nand2_0/A), stopped in its DRC
+     - n/a (slack passed, no report written)
+     - 0
+     - n/a
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - metal_top.rst
+   * - metal-top-3
+     - top
+     - a84d9ed
+     - metal revision 1 on top-route-6, west and east placement, taps at the reach; 57 spares, 95 nets rerouted
+     - +50.2 (flow)
+     - 0
+     - +17.6 (FF, flow)
+     - 0
+     - 0
+     - die 633.7 x 307.8
+     - metal_top.rst
