@@ -55,6 +55,14 @@ into the logic. The stage now skips only a port that drives one held
 buffer, which gave 792 port buffers in place of 735. Every other check of
 top-route-4 passed, DRC and LVS included.
 
+Top-route-6 is top-route-5 with the METAL tie cells in RVT, since the
+project's own RTL simulations load the kit's RVT cell models only. The
+clean runs clean-4 and clean-5 built it again DEF for DEF, and its sign-off
+in each gave SIGNOFF PASS with 30 checks passed: setup +50.9 ps at SS in
+functional mode and +0.52 ns in shift, hold +17.0 ps at FF, output hold
++55.0 ps, IR drop 0.617% (VDD) and 0.967% (VSS), port-register skew 11.3 ps
+at SS.
+
 Kit-update ECO on the new base, runs eco-lane-5 and eco-top-5
 -------------------------------------------------------------
 
@@ -62,4 +70,7 @@ The ECO ran unchanged on the new base. Its area recovery downsized 6,591
 gates (244.9 um2) and left the spares, which are dont_touch, and the
 flip-flops as they were. The routed ECO lane measures 52.78%, 0.08 points
 higher than on the base of release 1.0 and inside 52% within one point, as
-review finding M5 asked to measure.
+review finding M5 asked to measure. In clean-4 the ECO lane was eco-lane-5
+again, DEF for DEF, and the ECO top on top-route-6 is run eco-top-6. Their
+sign-offs gave SIGNOFF PASS: the lane with setup +41.4 ps and hold +10.5 ps,
+the top with setup +47.7 ps and hold +17.2 ps.
