@@ -10,8 +10,11 @@ at 10 ns in functional mode, and both clocks at 10 ns in scan shift. What
 the ports carry is defined in the interface document, and the function
 behind them in the specification.
 
-The figures below name the run they come from. All were made by the clean
-run clean-3, a ``make signoff`` in a fresh clone of commit e87eeaf. Runs
+The figures below name the run they come from. Those of release 1.0 were
+made by the clean run clean-3, a ``make signoff`` in a fresh clone of commit
+e87eeaf, and those of release 1.1 (sections Clocks, last part, and Metal
+revision and spare cells) by the clean runs clean-4 and clean-5 of commits
+7c72283 and a84d9ed, which gave the same base and ECO databases. Runs
 lane-route-5 and top-route-3 are the frozen design, first made by clean-2
 and made again DEF for DEF by clean-3, so figures of the frozen design that
 name clean-2 hold for clean-3 as well. Runs eco-lane-4 and eco-top-4 are
@@ -123,9 +126,71 @@ Inside the lane the registers follow the pin by a mean of 237.5 ps at SS,
 counts the driving cell that the lane SDC puts on every input, ``core_clk``
 included. The lane's port registers lie within 20.4 ps of that mean at SS.
 The lane port budget allows 47 ps between the mean of the lanes' registers
-and that of the top's own. The arrival at the six lane pins was not
-measured on the databases of clean-2, so the lag of the lanes' registers
-behind the top's mean is not given here.
+and that of the top's own. ``make report-clock-arrival`` measures both on
+the flat netlists and extracted wires of the top with its six lanes. On the
+base top of release 1.1 (run top-route-6 with lane-route-6, clean run
+clean-5), against a mean arrival of 555.7 ps at the top's 5,661 registers at
+SS and 330.9 ps at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Pin, SS (ps)
+     - Registers' mean, SS (ps)
+     - Lag, SS (ps)
+     - Pin, FF (ps)
+     - Registers' mean, FF (ps)
+     - Lag, FF (ps)
+   * - 0
+     - 360.4
+     - 577.0
+     - 21.2
+     - 224.6
+     - 364.9
+     - 34.0
+   * - 1
+     - 352.3
+     - 572.5
+     - 16.7
+     - 212.6
+     - 353.9
+     - 23.0
+   * - 2
+     - 352.5
+     - 572.6
+     - 16.9
+     - 206.5
+     - 347.8
+     - 16.9
+   * - 3
+     - 356.6
+     - 576.7
+     - 21.0
+     - 210.4
+     - 351.7
+     - 20.8
+   * - 4
+     - 361.5
+     - 579.7
+     - 23.9
+     - 224.1
+     - 364.8
+     - 33.9
+   * - 5
+     - 358.5
+     - 574.9
+     - 19.2
+     - 223.3
+     - 363.4
+     - 32.6
+
+The pin arrival is read at the first cell inside each lane, the root of its
+tree. Every lane's registers lie within the 47 ps of the budget, the
+largest lag being 34.0 ps at FF in lane 0. Metal revision 1 reads, from the extraction of its own sign-off in clean-5,
+a top mean of 560.1 ps at SS and 334.0 ps at FF and lags of 16.6 to
+23.8 ps at SS and 16.9 to 33.9 ps at FF, within 0.1 ps of the base's
+(``make report-clock-arrival``).
 
 Resets
 ------

@@ -282,3 +282,110 @@ build of clean-3 they gave:
 
 The release bars do not judge the project's own checks, which all passed
 in clean-3 (section Clean runs). Commit e87eeaf is Release 1.0.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the REVISION register, the spare islands of both levels
+and metal revision 1 of the top (``runs/spare_cells.rst``,
+``runs/metal_top.rst``). Its clean runs built every level, the kit-update
+ECO and metal revision 1 from the RTL in a fresh clone with an empty build
+folder (``make signoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - clean-4 (7c72283)
+     - clean-5 (a84d9ed)
+   * - ``prm_lane-base``
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed
+   * - ``prm_top-base``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+   * - ``prm_lane-eco``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+   * - ``prm_top-eco``
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+   * - ``prm_top-metal``
+     - failed ``electrical`` (one slew), stopped in its DRC
+     - SIGNOFF PASS, 31 passed
+   * - own checks
+     - not reached in the run; run afterwards on its build for the base and the ECO
+     - all pass
+   * - exit code of ``make signoff``
+     - none, stopped
+     - 0
+
+Clean-4 was stopped once its metal sign-off had failed, and clean-5 ran
+with the change of ``runs/metal_top.rst``, section Third attempt. The two
+runs gave the same DEFs for the base lane and top and the ECO lane and top.
+Before clean-4, a first start of the same run was stopped in the lane's
+stages when the project's own RTL simulations were found to lack models of
+the LVT tie cells of METAL, which then became RVT (commit 7c72283).
+
+The own checks of clean-5, every one of which passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Kit-update ECO
+     - Metal revision 1
+   * - scan shift
+     - 8 lane chains (5,635 flops), 52 through the top (40,819 flops)
+     - the same, all shifted through
+     - 52 through the top (40,819 flops)
+   * - four-state reset
+     - RTL top and lane netlist, no control output unknown
+     - ECO lane netlist, no control output unknown
+     - patched RTL top, no control output unknown
+   * - lane utilization
+     - 51.99%
+     - 52.78%
+     - base lane
+   * - flat timing, registers, setup at SS / hold at FF
+     - +36.8 / +8.5 ps
+     - +37.5 / +10.5 ps
+     - +36.8 / +8.5 ps
+   * - flat timing, inputs, setup at SS / hold at FF
+     - +52.6 / +24.0 ps
+     - +48.5 / +24.5 ps
+     - +52.2 / +23.9 ps
+   * - flat timing, outputs, setup at SS / hold at FF
+     - +75.6 / +27.9 ps
+     - +71.4 / +26.5 ps
+     - +75.5 / +27.9 ps
+   * - SLVT share, lane / top
+     - 6.0% / 5.3%
+     - 8.0% / 5.3%
+     - base lane / 5.3%
+   * - derived kit, withdrawn cells, SRAM placement
+     - not applicable
+     - passed, none in 6 netlists, 14 SRAMs as the base
+     - not applicable
+   * - grid read latency (RTL)
+     - 5 cycles (bound 6)
+     - same RTL
+     - same lanes and merge
+   * - ``scan_en`` report
+     - lane 5,963 endpoints, hold +34.9 ps; top 7,222, hold +41.6 ps
+     - timed in the ECO's sign-off
+     - timed in the metal sign-off
+   * - clock arrival at the lanes, largest lag behind the top's mean
+     - 23.9 ps at SS, 34.0 ps at FF
+     - not run
+     - 23.8 ps at SS, 33.9 ps at FF
+
+``make signoff`` ended with exit code 0. Verdict lines are in
+``runs/signoff_lane.txt``, ``signoff_top.txt``, ``signoff_lane_eco.txt``,
+``signoff_top_eco.txt`` and ``signoff_top_metal.txt``, and the figures in
+``runs/signoff.csv``. The sign-off command's release runs and ``make
+handoff`` were not run on the build of clean-5 in this round, so the
+hand-off of metal revision 1 has been written only in the working build
+(22 files with its manifest, from metal-top-1).
+
