@@ -384,8 +384,9 @@ The own checks of clean-5, every one of which passed:
 ``make signoff`` ended with exit code 0. Verdict lines are in
 ``runs/signoff_lane.txt``, ``signoff_top.txt``, ``signoff_lane_eco.txt``,
 ``signoff_top_eco.txt`` and ``signoff_top_metal.txt``, and the figures in
-``runs/signoff.csv``. The sign-off command's release runs and ``make
-handoff`` were not run on the build of clean-5 in this round, so the
-hand-off of metal revision 1 has been written only in the working build
-(22 files with its manifest, from metal-top-1).
+``runs/signoff.csv``. ``make handoff`` on the build of clean-5 then
+wrote 22 files with a manifest for each of the three designs, base, ECO and
+metal revision 1, and every stand-alone SDC it wrote read back with the
+project SDC's slack on every port path. The sign-off command's release runs
+were not run on the build of clean-5.
 
