@@ -387,6 +387,8 @@ The own checks of clean-5, every one of which passed:
 ``runs/signoff.csv``. ``make handoff`` on the build of clean-5 then
 wrote 22 files with a manifest for each of the three designs, base, ECO and
 metal revision 1, and every stand-alone SDC it wrote read back with the
-project SDC's slack on every port path. The sign-off command's release runs
-were not run on the build of clean-5.
+project SDC's slack on every port path. Of the sign-off command's release
+runs on the build of clean-5, ``prm_lane-base`` gave SIGNOFF PASS with 29
+checks passed and ``prm_lane-eco`` with 30, and those of ``prm_top-base``,
+``prm_top-eco`` and ``prm_top-metal`` have not been run yet.
 
