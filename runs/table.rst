@@ -464,3 +464,25 @@ Records of the runs marked with a name are in this folder.
      - 0
      - die 633.7 x 307.8
      - metal_top.rst
+   * - clean-4
+     - both
+     - 7c72283
+     - clean make signoff; four sign-offs PASS, metal FAIL on one slew; stopped in the metal DRC
+     - see rows above
+     - 0
+     - see rows above
+     - 0
+     - 0
+     - n/a
+     - closure.rst
+   * - clean-5
+     - both
+     - a84d9ed
+     - clean make signoff, exit 0; five sign-offs PASS, every own check passing; handoff of three designs; lane release runs PASS
+     - +37.1 lane, +50.9 top, +49.5 metal (sign-off)
+     - 0
+     - +8.5 lane, +17.0 top (FF)
+     - 0
+     - 0
+     - 51.99% / 52.78% lane utilization
+     - closure.rst, signoff_*.txt
