@@ -467,7 +467,12 @@ Each level has two modes, ``func`` and ``shift``. OCV is 5% on cells and
 nets and 10% on the SRAMs, and the views are written with these derates
 set. Each Liberty view is written in a session of its own corner from the
 level's functional SDC without ``set_driving_cell``, whose slow buffer would
-otherwise count into every arc. The top's views also leave out the case
+otherwise count into every arc. With several corners loaded in one session,
+the fast view would get the slow clock-to-output and hide hold misses at the
+top. In the base lane's views of clean run clean-5, the smallest entry of the
+``cell_rise`` tables of the 178 rising-edge arcs from ``core_clk`` is
+333.5 ps at SS, 247.1 ps at TT and 197.5 ps at FF, and the largest 468.5,
+331.1 and 261.3 ps: each view carries its own corner's delays. The top's views also leave out the case
 analysis on the scan ports, so that they carry the scan arcs that shift
 mode times. The lane's views come from the lane's own views stage, and the
 manifest states for every view whether it has timing arcs on ``scan_en``.

@@ -387,8 +387,34 @@ The own checks of clean-5, every one of which passed:
 ``runs/signoff.csv``. ``make handoff`` on the build of clean-5 then
 wrote 22 files with a manifest for each of the three designs, base, ECO and
 metal revision 1, and every stand-alone SDC it wrote read back with the
-project SDC's slack on every port path. Of the sign-off command's release
-runs on the build of clean-5, ``prm_lane-base`` gave SIGNOFF PASS with 29
-checks passed and ``prm_lane-eco`` with 30, and those of ``prm_top-base``,
-``prm_top-eco`` and ``prm_top-metal`` have not been run yet.
+project SDC's slack on every port path.
+
+The sign-off command's release runs on the build of clean-5, one at a time
+and each into its own folder under ``build/release``, all passed; their
+check and verdict lines are in ``runs/release_1_1.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Release run on clean-5 (a84d9ed)
+   * - ``prm_lane-base``
+     - SIGNOFF PASS, 29 passed
+   * - ``prm_lane-eco``
+     - SIGNOFF PASS, 30 passed
+   * - ``prm_top-base``
+     - SIGNOFF PASS, 31 passed
+   * - ``prm_top-eco``
+     - SIGNOFF PASS, 32 passed
+   * - ``prm_top-metal``
+     - SIGNOFF PASS, 32 passed
+
+Each release run's record check compared its figures with
+``runs/signoff.csv`` as written by clean-5 and passed (18 of 18 items for
+each lane, 19 of 19 for each top). In each top run DRC was the last check
+to finish, 1,356 s (base), 1,312 s (ECO) and 1,179 s (metal) after the
+start. ``make test-long-count`` (LONG COUNT PASS) and ``make
+test-long-count-fails`` (the copy whose LONG counts wrap was refused, with
+LONG reading 00000004 where 0000ffff is expected on each carrier) also ran
+on the build of clean-5.
 

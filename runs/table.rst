@@ -478,7 +478,7 @@ Records of the runs marked with a name are in this folder.
    * - clean-5
      - both
      - a84d9ed
-     - clean make signoff, exit 0; five sign-offs PASS, every own check passing; handoff of three designs; lane release runs PASS
+     - clean make signoff, exit 0; five sign-offs PASS, every own check passing; handoff of three designs; release runs of all five designs PASS
      - +37.1 lane, +50.9 top, +49.5 metal (sign-off)
      - 0
      - +8.5 lane, +17.0 top (FF)
