@@ -486,3 +486,14 @@ Records of the runs marked with a name are in this folder.
      - 0
      - 51.99% / 52.78% lane utilization
      - closure.rst, signoff_*.txt
+   * - clean-5-release
+     - both
+     - a84d9ed
+     - signoff run --release of all five designs on the build of clean-5, one at a time: lane-base 29, lane-eco 30, top-base 31, top-eco 32, top-metal 32 passed, all SIGNOFF PASS, record checks matching signoff.csv; test-long-count-fails refused the wrapping copy
+     - +37.1 lane, +41.4 ECO lane, +50.9 top, +47.7 ECO top, +49.5 metal (release runs' figures)
+     - 0
+     - +8.5 lane, +10.5 ECO lane, +17.0 top, +17.2 ECO top, +17.0 metal (release runs' figures)
+     - 0
+     - 0 (drc 3 of 3 in each run)
+     - n/a
+     - closure.rst, release_1_1.txt
