@@ -60,6 +60,7 @@ module prm_lane
   prm_lane_input u_input (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .lyr_valid  (lyr_valid),
     .lyr_data   (lyr_data),
     .lyr_first  (lyr_first),
@@ -81,6 +82,7 @@ module prm_lane
 
   prm_sram_128x64 u_layer_buf0 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (buf_ce),
     .we_in  (buf_we),
     .addr_in(buf_addr),
@@ -90,6 +92,7 @@ module prm_lane
 
   prm_sram_128x64 u_layer_buf1 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (buf_ce),
     .we_in  (buf_we),
     .addr_in(buf_addr),
@@ -313,6 +316,7 @@ module prm_lane
 
   prm_sram_256x64 u_grid_p0_b0_bank0 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (grid_ce[0][0]),
     .we_in  (write_ce[0][0]),
     .addr_in(grid_addr[0]),
@@ -322,6 +326,7 @@ module prm_lane
 
   prm_sram_256x64 u_grid_p0_b0_bank1 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (grid_ce[0][1]),
     .we_in  (write_ce[0][1]),
     .addr_in(grid_addr[0]),
@@ -331,6 +336,7 @@ module prm_lane
 
   prm_sram_256x64 u_grid_p0_b0_bank2 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (grid_ce[0][2]),
     .we_in  (write_ce[0][2]),
     .addr_in(grid_addr[0]),
@@ -340,6 +346,7 @@ module prm_lane
 
   prm_sram_256x64 u_grid_p0_b1_bank0 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (grid_ce[1][0]),
     .we_in  (write_ce[1][0]),
     .addr_in(grid_addr[1]),
@@ -349,6 +356,7 @@ module prm_lane
 
   prm_sram_256x64 u_grid_p0_b1_bank1 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (grid_ce[1][1]),
     .we_in  (write_ce[1][1]),
     .addr_in(grid_addr[1]),
@@ -358,6 +366,7 @@ module prm_lane
 
   prm_sram_256x64 u_grid_p0_b1_bank2 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (grid_ce[1][2]),
     .we_in  (write_ce[1][2]),
     .addr_in(grid_addr[1]),
@@ -367,6 +376,7 @@ module prm_lane
 
   prm_sram_256x64 u_grid_p1_b0_bank0 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (grid_ce[0][0]),
     .we_in  (write_ce[0][0]),
     .addr_in(grid_addr[0]),
@@ -376,6 +386,7 @@ module prm_lane
 
   prm_sram_256x64 u_grid_p1_b0_bank1 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (grid_ce[0][1]),
     .we_in  (write_ce[0][1]),
     .addr_in(grid_addr[0]),
@@ -385,6 +396,7 @@ module prm_lane
 
   prm_sram_256x64 u_grid_p1_b0_bank2 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (grid_ce[0][2]),
     .we_in  (write_ce[0][2]),
     .addr_in(grid_addr[0]),
@@ -394,6 +406,7 @@ module prm_lane
 
   prm_sram_256x64 u_grid_p1_b1_bank0 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (grid_ce[1][0]),
     .we_in  (write_ce[1][0]),
     .addr_in(grid_addr[1]),
@@ -403,6 +416,7 @@ module prm_lane
 
   prm_sram_256x64 u_grid_p1_b1_bank1 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (grid_ce[1][1]),
     .we_in  (write_ce[1][1]),
     .addr_in(grid_addr[1]),
@@ -412,6 +426,7 @@ module prm_lane
 
   prm_sram_256x64 u_grid_p1_b1_bank2 (
     .clk    (core_clk),
+    .scan_en(scan_en),
     .ce_in  (grid_ce[1][2]),
     .we_in  (write_ce[1][2]),
     .addr_in(grid_addr[1]),

@@ -3,6 +3,7 @@ module prm_lane_input
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         lyr_valid,
   input  logic [127:0] lyr_data,
@@ -128,7 +129,17 @@ module prm_lane_input
 
   // the newest beat stays unreadable until the next one arrives, because a
   // first beat then marks the beat before it as the symbol's last
-  always_ff @(posedge clk) begin
+  // every flag changes only in a write cycle
+  logic flags_clk;
+
+  prm_clock_gate u_flags_gate (
+    .CLK (clk),
+    .ENA (write),
+    .SE  (scan_en),
+    .GCLK(flags_clk)
+  );
+
+  always_ff @(posedge flags_clk) begin
     for (int i = 0; i < 128; i++) begin
       if (write && write_addr == 7'(i)) begin
         last_flags[i] <= head_last;

@@ -57,17 +57,46 @@ module prm_lane_rotator
 
   assign busy = a_valid || b_valid || c_valid || out_valid;
 
-  // datapath registers run only while a resource element is in flight
-  logic gated_clk;
-  logic gate_enable;
+  // one gate per stage, opened by the valid of the data it takes
+  logic coef_clk;
+  logic product_clk;
+  logic round_clk;
+  logic gain_clk;
+  logic result_clk;
 
-  assign gate_enable = m1_valid || p_valid || a_valid || b_valid || c_valid;
-
-  prm_clock_gate u_clock_gate (
+  prm_clock_gate u_coef_gate (
     .CLK (clk),
-    .ENA (gate_enable),
+    .ENA (m1_valid),
     .SE  (scan_en),
-    .GCLK(gated_clk)
+    .GCLK(coef_clk)
+  );
+
+  prm_clock_gate u_product_gate (
+    .CLK (clk),
+    .ENA (p_valid),
+    .SE  (scan_en),
+    .GCLK(product_clk)
+  );
+
+  prm_clock_gate u_round_gate (
+    .CLK (clk),
+    .ENA (a_valid),
+    .SE  (scan_en),
+    .GCLK(round_clk)
+  );
+
+  prm_clock_gate u_gain_gate (
+    .CLK (clk),
+    .ENA (b_valid),
+    .SE  (scan_en),
+    .GCLK(gain_clk)
+  );
+
+  prm_clock_gate u_result_gate (
+    .CLK (clk),
+    .ENA (c_valid),
+    .SE  (scan_en),
+    .GCLK(result_clk)
   );
 
   logic [15:0]         phase [2];
@@ -108,7 +137,7 @@ module prm_lane_rotator
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge coef_clk) begin
     for (int p = 0; p < 2; p++) begin
       case (phase[p][15:14])
         2'd0: begin
@@ -166,7 +195,7 @@ module prm_lane_rotator
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge product_clk) begin
     for (int p = 0; p < 2; p++) begin
       zr_high[p] <= (W+9)'(xr_high_c[p]) - (W+9)'(xi_high_s[p]);
       zi_high[p] <= (W+9)'(xr_high_s[p]) + (W+9)'(xi_high_c[p]);
@@ -194,7 +223,7 @@ module prm_lane_rotator
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge round_clk) begin
     for (int p = 0; p < 2; p++) begin
       zr[p] <= zr_shifted[p][17:0];
       zi[p] <= zi_shifted[p][17:0];
@@ -216,7 +245,7 @@ module prm_lane_rotator
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge gain_clk) begin
     for (int p = 0; p < 2; p++) begin
       yr_high[p] <= zr[p] * gain_high[p];
       yr_low[p] <= zr[p] * gain_low[p];
@@ -242,7 +271,7 @@ module prm_lane_rotator
 
   logic [31:0] result [2];
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge result_clk) begin
     for (int p = 0; p < 2; p++) begin
       result[p] <= {scale(yi_high[p], yi_low[p]), scale(yr_high[p], yr_low[p])};
     end
