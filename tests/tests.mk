@@ -32,3 +32,47 @@ test-long-count-fails:
 	$(call long_count_files,$(LONG_COUNT_FAILS),$(addprefix $(LONG_COUNT_FAILS)/rtl/,$(notdir $(TOP_RTL))))
 	! $(call simulate,$(LONG_COUNT_FAILS)/files.f,long_count_tb) > $(LONG_COUNT_FAILS)/run.log 2>&1
 	grep 'LONG of carrier [0-5] reads 00000004, expected 0000ffff' $(LONG_COUNT_FAILS)/run.log
+
+.PHONY: test-gate-enables test-gate-enables-fails
+
+# clock-gate enables against the data their groups take, on the top-level bench
+GATE_ENABLES_BENCH = tb/prm_tb_pkg.sv tb/prm_tb.sv tests/gate_enables/gate_enables.sv
+GATE_ENABLES_RUNS = workload resets backpressure
+
+# $(1) folder, $(2) RTL files
+define gate_enables_files
+	mkdir -p $(1)
+	printf '%s\n' $(abspath $(2) $(TEST_MODELS) $(GATE_ENABLES_BENCH)) > $(1)/files.f
+endef
+
+# $(1) folder, $(2) run
+define gate_enables_run
+	$(call simulate,$(1)/files.f,prm_tb) +test=$(2) +period_ns=0.943 2>&1 | tee $(1)/$(2).log
+	grep -q '^BENCH PASS' $(1)/$(2).log
+	grep -q '^GATE ENABLES PASS' $(1)/$(2).log
+
+endef
+
+test-gate-enables:
+	$(call gate_enables_files,$(TESTS_OUT)/gate_enables,$(TOP_RTL))
+	$(foreach run,$(GATE_ENABLES_RUNS),$(call gate_enables_run,$(TESTS_OUT)/gate_enables,$(run)))
+
+# The check must refuse an RTL copy whose layer-buffer gates and rotator gain
+# gates are held open. The bench cannot see that change, so it must still pass.
+GATE_ENABLES_FAILS = $(TESTS_OUT)/gate_enables_fails
+GATE_ENABLES_PATCH = tests/gate_enables/open_gates.patch
+
+test-gate-enables-fails:
+	rm -rf $(GATE_ENABLES_FAILS)
+	mkdir -p $(GATE_ENABLES_FAILS)/rtl
+	cp $(TOP_RTL) $(GATE_ENABLES_FAILS)/rtl/
+	patch -d $(GATE_ENABLES_FAILS) -p1 --fuzz=0 --no-backup-if-mismatch < $(GATE_ENABLES_PATCH)
+	$(call gate_enables_files,$(GATE_ENABLES_FAILS),$(addprefix $(GATE_ENABLES_FAILS)/rtl/,$(notdir $(TOP_RTL))))
+	! $(call simulate,$(GATE_ENABLES_FAILS)/files.f,prm_tb) +test=workload +period_ns=0.943 \
+	    > $(GATE_ENABLES_FAILS)/workload.log 2>&1
+	grep -q '^BENCH PASS' $(GATE_ENABLES_FAILS)/workload.log
+	grep 'GATE ENABLES FAIL: 18 of 137 gates' $(GATE_ENABLES_FAILS)/workload.log
+	test $$(grep -c 'u_lane_[0-5]\.u_layer_buf[01]\.u_clock_gate failed, [1-9][0-9]* cycles open without data, 0 closed' \
+	    $(GATE_ENABLES_FAILS)/workload.log) -eq 12
+	test $$(grep -c 'u_lane_[0-5]\.u_rotator\.u_gain_gate failed, [1-9][0-9]* cycles open without data, 0 closed' \
+	    $(GATE_ENABLES_FAILS)/workload.log) -eq 6
