@@ -313,3 +313,27 @@ report-clock-arrival: $(FLAT_SDC_DIR)/prm_top_func.sdc $(FLAT_METAL_SDC_DIR)/prm
 	$(call clock_arrival_report,SS,$(FLAT_METAL_SDC_DIR),$(FLAT_METAL_TOP_OUT),$(CHECKS)/clock_arrival_metal.txt)
 	$(call clock_arrival_report,FF,$(FLAT_METAL_SDC_DIR),$(FLAT_METAL_TOP_OUT),$(CHECKS)/clock_arrival_metal.txt)
 	cat $(CHECKS)/clock_arrival.txt $(CHECKS)/clock_arrival_metal.txt
+
+# power by kind of cell, unit and clock gate, and the valid share of each
+# pipeline stage, from a sign-off folder and the routed database it signed off
+.PHONY: report-power
+
+POWER_LANE_OUT ?= build/signoff/prm_lane-base
+POWER_LANE_DB ?= build/lane/final.odb
+POWER_TOP_OUT ?= build/signoff/prm_top-base
+POWER_TOP_DB ?= build/top/final.odb
+POWER_LANE_PLANNED = signoff/prm_lane.limits.toml
+
+# $(1) level, $(2) routed database, $(3) sign-off folder, $(4) options of the breakdown
+define power_report
+	GATING_DB=$(2) GATING_TSV=$(CHECKS)/power/$(1).tsv $(PNR) -exit scripts/clock_gating.tcl 2>&1 \
+	    | tee $(CHECKS)/power/$(1)_gating.log
+	grep -q '^clock gating: passed' $(CHECKS)/power/$(1)_gating.log
+	python3 scripts/power_breakdown.py $(3) --gating $(CHECKS)/power/$(1).tsv $(4) > $(CHECKS)/power/$(1).rst.new
+	mv $(CHECKS)/power/$(1).rst.new $(CHECKS)/power/$(1).rst
+endef
+
+report-power: scripts/clock_gating.tcl scripts/power_breakdown.py
+	mkdir -p $(CHECKS)/power
+	$(call power_report,prm_lane,$(POWER_LANE_DB),$(POWER_LANE_OUT),--planned $(POWER_LANE_PLANNED))
+	$(call power_report,prm_top,$(POWER_TOP_DB),$(POWER_TOP_OUT),--block prm_lane=$(POWER_LANE_OUT))
