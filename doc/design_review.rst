@@ -450,3 +450,101 @@ reading that the RTL does not share, that is said.
      - It keeps its spare name, and the change's record maps it to
        ``commit_refused``.
      - the metal change's record
+
+Power recovery
+--------------
+
+The plan of release 1.2 (specification, section Clock gating and power
+recovery) was reviewed by working cases through the requirements, the
+specification and the interface document alone. The review found no fault
+that changes the function. Its five findings are below, and the
+specification carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - medium, margin
+     - The recovery gave every path's slack above 30 ps to smaller or
+       slower cells. A path at 150 ps that a metal-only change joins with
+       the farthest spare (about 119 ps) keeps +31 ps today and would drop
+       to about -89 ps after the recovery. The kit update's heavier wires
+       would also push recovered paths back under zero, and the ECO would
+       undo the recovery towards a lower Vt.
+     - The recovery keeps 120 ps in hand and raises the paths below it
+       where it can. The flow's excluded cells, every xp size among them,
+       stay excluded, so no INVxp33 is added.
+     - the count of endpoints below 120 ps before and after the recovery
+       (runs/power_recovery.rst), sign-off of the kit-update ECO and of
+       metal revision 1
+   * - P2
+     - low, stale count
+     - The table counted the rotator's registers at a coefficient width of
+       14 bits, while the lane is built at 16, so 56 coefficient bits
+       are 64 in the netlist.
+     - The counts are taken from the routed netlist.
+     - ``make report-power`` on the release 1.2 sign-off
+   * - P3
+     - low, scope
+     - Metal revision 1 was defined on the base top of release 1.1, whose
+       387.9 mW cannot meet the 329.7 mW goal of the metal variant.
+     - Metal revision 1 is made on the base top of the current release, and
+       release 1.2 makes it again from the same patch.
+     - sign-off of the metal variant with its power goal
+   * - P4
+     - low, timing reading
+     - The table named ``p_valid`` as the enable of the product stage
+       without saying whose valid it is. Read as the stage's own output
+       valid, the first product after a gap would be taken one cycle late.
+     - The table says that each enable is the valid of the data that the
+       group takes in that cycle.
+     - bench (every RE compared), ``make test-gate-enables``
+   * - P5
+     - low, wording
+     - The section Clocks and scan still said that the SRAM clock pins hang
+       on the register tree.
+     - It says that each hangs on a gate of its own.
+     - not applicable
+
+The cases that the review was asked to take held as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Case
+     - Result
+     - Covered by
+   * - a gated group under a synchronous reset
+     - A gate inserted by synthesis is opened by the reset, which takes
+       effect four edges after assertion, within the six periods of the
+       derivation and the 64 required. The groups gated in this release
+       have no reset, and their enables are reset registers on the free
+       clock.
+     - equivalence of every netlist, bench resets runs,
+       ``make test-gate-enables`` (resets run)
+   * - valid data in the first cycle after a gate opens
+     - The enable is high in the cycle before the edge at which the group
+       loads, and the gate's latch passes it while the clock is low, so the
+       first edge reaches the group. An SRAM gets its first edge at the
+       edge that samples its chip enable.
+     - bench, ``make test-gate-enables``
+   * - back-to-back symbols, two carriers interleaved
+     - The valids stay high across symbols. Carriers go to different lanes,
+       and no gate closes on data still needed.
+     - bench workload and carrier-sequential runs
+   * - shift and capture
+     - ``scan_en`` opens every gate in shift. The SRAMs, outside the
+       chains, run random accesses in shift as in release 1.1, which the
+       core reset clears.
+     - scan shift through every chain, sign-off in mode ``shift``
+   * - heavier wires on the enable paths
+     - The longest macro gate enable costs about 430 ps with the update,
+       within about 770 ps.
+     - sign-off of the kit-update ECO

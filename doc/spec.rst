@@ -771,6 +771,161 @@ Note that the top's analysis shares each lane's current among its attach
 points and not by the lane's load map, so the M8 and M9 drop under the SRAM
 columns has not been recomputed with the uneven load.
 
+Clock gating and power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 drew 63.07 mW per lane at the workload's activity, and the
+top 387.93 mW, of which 378.4 mW were its six lanes (run record Power
+recovery, section Release 1.1 breakdown). Of the lane's figure, 57.68 mW is
+counted on the 14 macros. The planned 15.8 mW is only part of it, because
+the power analysis adds the planned figure to what the macro views give at
+the workload's activity, and those views charge 1.345 pJ on every rising
+and every falling clock edge, whether the macro is enabled or not. The
+macro clock pins toggled in every cycle, which is about 2.85 mW per macro
+or 39.9 mW per lane, while the macros were enabled in 4.8% (grid banks 0
+and 1), 1.7% (grid bank 2) and 22.6% (layer buffers) of the cycles. The
+standard cells drew only 5.4 mW, and 5,319 of the 5,635 flip-flops were
+already behind a clock gate, so the recovery clocks each macro only in its
+access cycles and gates the few register groups whose clock ran far more
+often than their data. Note that these figures rest on typical-only SRAM
+views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gate
+     - Enable, the valid of the data that the group takes
+     - Clocked cells
+     - Share of cycles with valid data (1.1 workload)
+   * - each SRAM (14)
+     - ``u_clock_gate`` in the SRAM wrapper
+     - the macro's ``ce_in``
+     - one macro clock pin
+     - 4.8%, 1.7% or 22.6%
+   * - rotator coefficients
+     - ``u_rotator.u_coef_gate``
+     - ``m1_valid``
+     - 64 flip-flops
+     - 22.6%
+   * - rotator products
+     - ``u_rotator.u_product_gate``
+     - ``p_valid``
+     - 172 flip-flops
+     - 22.6%
+   * - rotator rounding
+     - ``u_rotator.u_round_gate``
+     - ``a_valid``
+     - 72 flip-flops
+     - 22.6%
+   * - rotator gain products
+     - ``u_rotator.u_gain_gate``
+     - ``b_valid``
+     - 184 flip-flops
+     - 22.6%
+   * - rotator result
+     - ``u_rotator.u_result_gate``
+     - ``c_valid``
+     - 64 flip-flops
+     - 22.6%
+   * - last-beat flags of the layer buffers
+     - ``u_input.u_flags_gate``
+     - ``write``
+     - 128 flip-flops
+     - 11.3%
+   * - grid reader words (as in 1.1)
+     - ``u_reader.u_words_gate``
+     - unchanged
+     - unchanged
+     - unchanged
+   * - registers with a load enable of 16 bits or more
+     - inserted by synthesis
+     - the register's own load condition
+     - about 4,760 flip-flops
+     - mean enable duty 0.10
+
+The counts are those of the routed lane, at the coefficient width of 16
+bits and after synthesis has dropped the bits that are constant. In release 1.1 one gate clocked the whole rotator while
+any stage held an RE, which was 67.6% of the cycles, because the REs of a
+symbol arrive with gaps while the input is still arriving. Each stage now
+loads only when the RE that it takes is valid. Every enable is a register
+output of the pipeline (the macro chip enables of the input, grid writer
+and grid reader, which reach the SRAM through at most one OR, and the stage
+valids of the mapper, precoder and rotator), so no new control logic is
+added.
+
+Granularity and placement. Each macro has a gate of its own, which drives
+its clock pin directly. The tree builder takes every gate as a sink and
+balances the branch behind it against the registers, so it sizes the macro
+gates, places them at the end of the row beside the macro's clock pin and
+brings the macro clock to the mean arrival at the registers. Release 1.1
+instead took the macro clock pins off the tree and fed each through a
+buffer from a tap chosen by script. The two ports' macros of one bank share
+their chip enable but not a gate, because they stand in opposite columns. A
+rotator stage gate drives its stage's flip-flops and is placed by the global
+placement among them.
+
+Enable timing. A gate's clock pin sees the clock earlier than the cells
+behind it, by the gate itself and, for the rotator gates, by the tree below
+it. The enable must settle before that earlier edge. The macro gates' clock
+arrives about one gate delay (50 ps at SS) before the macro clock pin. Their
+enable leaves a register and passes at most one OR gate. The longest case
+is a chip enable of the grid reader at the south end driving a gate at the
+north bank, about 250 um away, which costs about 390 ps of wire unbuffered,
+against the 770 ps left of the period after the early clock, the
+uncertainty, the gate's setup and the register. The rotator gates' enables
+leave a valid register and go straight to the gate. The kit update raises
+the wire capacitance of these enable wires by 6% to 10%. The gates' enable
+setup is timed as an ordinary check in sign-off and in the kit-update ECO,
+which repairs it like any other path.
+
+Scan. The SE pin of every gate, inserted ones included, is tied to
+``scan_en``, so every gate is open in shift and every chain flip-flop
+shifts. In capture ``scan_en`` is low and each gate follows its functional
+enable. The macros are outside the chains. Their clocks run in shift as
+they did in release 1.1.
+
+Reset. No group gated in this release has a reset. The rotator's data
+registers, the flags and the macros hold no reset value, while their valid
+registers run on the free clock with a synchronous reset. During a reset
+the valids are low, so these gates stay closed and the groups keep old data
+that no valid marks. A gate inserted by synthesis in front of registers
+with a synchronous reset is forced open while the reset is asserted
+(section Resets), and equivalence of each netlist with the RTL covers it.
+
+Held data. A closed gate keeps its group's last value. In release 1.1 the
+rotator's stages also loaded data that no valid marked whenever any stage
+was busy. Only values marked valid are used further on (word assembly
+takes a rotator result with ``out_valid`` alone), so the outputs do not
+change. A macro's read data holds while ``ce_in`` is low, both in its
+model and with its clock stopped.
+
+Threshold voltage and size recovery. After routing, the repair stage on
+extracted wires of each level gives the slack that a path has over 120 ps
+to a higher threshold voltage or a smaller cell, repairs hold where it then
+misses and routes the changed nets. 120 ps stays in hand because a metal-only
+change that takes in the farthest spare costs up to about 119 ps (section
+Spare cells), and the kit update adds wire delay on top. The same repair
+raises paths that are below 120 ps where it can. The cells that the flow
+does not use (every xp size among them) stay excluded, so the recovery adds
+no inverter that the kit update withdraws. Raising a path can take a lower
+threshold voltage, so the SLVT share is measured again on the routed
+design. The leakage of the standard cells is 0.03 mW per lane at TT, so the
+gain is in the internal and switching power of smaller cells and is
+expected to be small.
+
+Clock tree. The register tree keeps the structure of release 1.1 (sink
+clusters of 24 within 20 um, buffers from BUFx4 to BUFx16f, a slew limit of
+60 ps at SS). Its sinks are the gates, the macro gates among them, and the
+flip-flops that no gate drives. The tree and the gates drew 2.2 mW per lane
+in release 1.1, 3.5% of the lane, so the tree is left as it is, and its
+slew at every corner is checked at the layout.
+
+The macro clock pins then toggle only in access cycles, which should bring
+their 39.9 mW to about 2.6 mW and the lane to about 26 mW (an estimate from
+the 1.1 enable duties). The goal is 85% of the 1.1 figure at every design
+(53.6 mW for the base lane and 329.7 mW for the base top).
+
 Clocks and scan
 ---------------
 
@@ -781,7 +936,8 @@ clusters. The top's port registers span about 600 um and must lie within
 5% of the period (47 ps) of their mean arrival at every corner, so the tree
 is balanced across the strip and not tapped along a trunk. The top delivers
 each lane's clock pin early by the lane's insertion delay from its timing
-view. In the lane the SRAM clock pins hang on the register tree.
+view. In the lane each SRAM clock pin hangs on a clock gate of its own,
+which is a sink of the register tree.
 ``apb_clk`` has a small tree at the west end.
 
 Every flip-flop is a scan flip-flop with a synchronous reset, because the
@@ -1186,9 +1342,10 @@ recovery passes over flip-flops and spares.
 Metal revision 1
 ~~~~~~~~~~~~~~~~
 
-The change of metal revision 1 is made on the routed base top of release
-1.1, the database that would be taped out, with the base lanes of release
-1.1 unchanged. It is timed at the kit's own corners, as the base is, and is
+The change of metal revision 1 is made on the routed base top of the
+current release, the database that would be taped out, with that release's
+base lanes unchanged. Release 1.2 makes it again, from the same patch, on
+its own base. It is timed at the kit's own corners, as the base is, and is
 independent of the kit-update ECO, whose netlists alone must be free of the
 withdrawn cells. Its function, in the interface
 document, is that REVISION.METAL reads 1, that STATUS bit 2 COMMIT_REFUSED
