@@ -96,16 +96,20 @@ set lane_clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BU
 set lane_clock_slew_limit 60
 set lane_clock_cluster_size 24
 set lane_clock_cluster_diameter 20
-set lane_sram_clock_buffer BUFx8_ASAP7_75t_L
-set lane_sram_clock_buffer_offset 1.5
-set lane_sram_clock_buffer_delay 50
-set lane_sram_clock_wire_delay 0.5
 
 # repair after the tree
 # Hold has read up to 6 ps worse on extracted wires than on global routes,
 # and flat timing of the top reads hold inside a block a few ps worse again.
 set lane_hold_margin 10
 set lane_eco_hold_margin 6
+
+# power recovery after the route
+# Paths give the slack that they have over 120 ps to a higher threshold
+# voltage or a smaller cell. A metal-only change that takes in the farthest
+# spare costs up to about 119 ps, so that much stays in hand, and the same
+# repair raises the paths below it.
+set lane_recover_power 100
+set lane_recover_margin 120
 
 # fill
 set lane_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \

@@ -152,6 +152,14 @@ set top_lane_enable_cell BUFx16f_ASAP7_75t_R
 # eco
 set top_eco_hold_margin 15
 
+# power recovery after the route
+# Paths give the slack that they have over 120 ps to a higher threshold
+# voltage or a smaller cell. A metal-only change that takes in the farthest
+# spare costs up to about 119 ps, so that much stays in hand, and the same
+# repair raises the paths below it.
+set top_recover_power 100
+set top_recover_margin 120
+
 # fill
 set top_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
