@@ -38,3 +38,8 @@ start = "build/lane/final.def"
 keep = ["outline", "pins", "pin_order", "ports"]
 layers = ["M7"]
 reason = "the kit update is absorbed inside the lane, and the top's floorplan and channels rest on the lane's outline, pins and grid"
+
+# power recovery of release 1.2: at most 85% of release 1.1 (63.21 mW)
+[[goal]]
+figure = "power_mw"
+max = 53.7

@@ -11,3 +11,8 @@ name = "prm_lane"
 lef = "build/lane/prm_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/prm_lane_SS.lib", typical = "build/lane/prm_lane_TT.lib", fast = "build/lane/prm_lane_FF.lib" }
+
+# power recovery of release 1.2: at most 85% of release 1.1 (387.93 mW)
+[[goal]]
+figure = "power_mw"
+max = 329.7

@@ -48,3 +48,8 @@ start = "build/top/final.def"
 keep = ["outline", "pins", "pin_order", "ports"]
 layers = ["M8", "M9"]
 reason = "the kit update is absorbed inside the top's own logic, and the outline, pins and supply straps are fixed by chip integration"
+
+# power recovery of release 1.2: at most 85% of release 1.1 (389.05 mW)
+[[goal]]
+figure = "power_mw"
+max = 330.7

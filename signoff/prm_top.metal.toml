@@ -23,3 +23,8 @@ lib = { slow = "build/lane/prm_lane_SS.lib", typical = "build/lane/prm_lane_TT.l
 start = "build/top/final.def"
 keep = ["placement", "base_layers", "outline", "pins", "pin_order", "ports"]
 reason = "a metal-only change of the taped-out base may change only metal and via layers"
+
+# power recovery of release 1.2: at most 85% of release 1.1 (387.93 mW)
+[[goal]]
+figure = "power_mw"
+max = 329.7
