@@ -6,7 +6,7 @@ include flow/kit.mk
 include flow/kit_update.mk
 include tools/tools.mk
 
-.PHONY: all synth-lane synth-top eq-lane eq-lane-placed eq-top ci ci-model ci-function ci-lane ci-early FORCE
+.PHONY: all synth-lane synth-top eq-lane eq-lane-placed eq-top ci ci-model ci-function ci-lane ci-early ci-gates FORCE
 .PHONY: signoff signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-metal signoff-checks
 
 all: synth-lane synth-top eq-lane eq-top
@@ -148,7 +148,7 @@ SIGNOFF = signoff
 CI_OUT = build/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-ci: ci-model ci-function ci-lane ci-early
+ci: ci-model ci-function ci-lane ci-early ci-gates
 
 ci-model:
 	python3 model/test_model.py
@@ -161,6 +161,9 @@ ci-function:
 	$(SIGNOFF) run signoff/prm_lane.toml --only $(CI_CHECKS) --out $(CI_OUT)/lane_function
 
 ci-lane: eq-lane eq-lane-placed lane-check lane-check-fails
+
+# clock-gate enables, and their check seen to fail on held-open gates
+ci-gates: test-gate-enables test-gate-enables-fails
 
 ci-early: lane-place synth-top
 	$(SIGNOFF) run signoff/prm_lane.toml --early $(LANE_PD)/place.def --out $(CI_OUT)/lane_early
@@ -194,6 +197,7 @@ signoff-top-metal: metal-copy metal-synth metal-gds metal-image
 signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane check-read-latency check-flat check-vt-final \
                 check-flat-eco check-vt-final-eco check-scan-lane-eco check-scan-top-eco check-reset-x-eco \
                 check-kit-update check-eco-withdrawn check-eco-macros check-eco-util-lane report-scan-enable \
-                check-scan-top-metal check-reset-x-metal check-flat-metal check-vt-final-metal report-clock-arrival
+                check-scan-top-metal check-reset-x-metal check-flat-metal check-vt-final-metal report-clock-arrival \
+                test-gate-enables test-gate-enables-fails report-power
 
 FORCE:

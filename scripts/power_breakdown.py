@@ -30,7 +30,6 @@ SIGNALS = {
         ('rotator', '``b_valid``', 'bit', 'u_rotator.b_valid'),
         ('rotator', '``c_valid``', 'bit', 'u_rotator.c_valid'),
         ('rotator', '``out_valid``', 'bit', 'u_rotator.out_valid'),
-        ('rotator', 'clock gate enable', 'pin', 'u_rotator.u_clock_gate.u_icg.ENA'),
         ('grid writer', '``write_ce``, any bank', 'onehot', 'u_writer.write_ce'),
         ('grid reader', '``read_ce``, any bank', 'onehot', 'u_reader.read_ce'),
         ('grid reader', 'word FIFO holds a word', 'nonempty', 'u_reader.u_words.count'),
