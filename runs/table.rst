@@ -497,3 +497,69 @@ Records of the runs marked with a name are in this folder.
      - 0 (drc 3 of 3 in each run)
      - n/a
      - closure.rst, release_1_1.txt
+   * - lane-pwr-1
+     - lane
+     - 103a639 and a flow change
+     - finish, failed on a clock pin slew of 70.2 ps
+     - +34.4 (route, extracted)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - n/a
+     - power_recovery.rst
+   * - lane-pwr-2
+     - lane
+     - 103a639 and a flow change
+     - finish
+     - +8.5 (route, extracted)
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 52.36% utilization
+     - power_recovery.rst
+   * - lane-pwr-3
+     - lane
+     - 103a639 and a flow change
+     - clock tree, stopped by the placement check (DPL-0033)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power_recovery.rst
+   * - lane-pwr-4
+     - lane
+     - 103a639 and a flow change
+     - finish
+     - +45.6 (route, extracted)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 52.40% utilization
+     - power_recovery.rst
+   * - lane-pwr-5
+     - lane
+     - a0e5111
+     - sign-off, 28 passed, ``record`` failed against the figures of release 1.1; power 25.02 mW
+     - +64.1 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 52.34% utilization
+     - power_recovery.rst
+   * - top-pwr-1
+     - top
+     - a0e5111
+     - finish, sign-off slack alone
+     - +24.7 (sign-off)
+     - 0
+     - +15.4 (FF)
+     - 0
+     - 0
+     - n/a
+     - power_recovery.rst
