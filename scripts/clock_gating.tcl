@@ -156,6 +156,38 @@ dict for {port taken} $ports {
   puts "clock gating $level: $taken flip-flops, gates and macros on port $port directly"
 }
 
+# placement of the RTL gates against the cells they clock
+# Places are those of the clock pins.
+set dbu [$block getDbUnitsPerMicron]
+set sinks {}
+foreach {inst kind pin} $clocked {
+  set name [$inst getName]
+  if {![dict exists $source_of $name]} continue
+  set source [dict get $source_of $name]
+  if {![string match *_gate.u_icg $source]} continue
+  lassign [$pin getAvgXY] - x y
+  dict lappend sinks $source [list $x $y]
+}
+dict for {gate points} $sinks {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set center_x [expr {$sum_x / [llength $points]}]
+  set center_y [expr {$sum_y / [llength $points]}]
+  set spread 0.0
+  foreach point $points {
+    set spread [expr {$spread + abs([lindex $point 0] - $center_x) + abs([lindex $point 1] - $center_y)}]
+  }
+  lassign [[[$block findInst $gate] findITerm GCLK] getAvgXY] - gate_x gate_y
+  puts [format "clock gating %s: %s clocks %d cells, %.1f um from their center, which lies %.1f um from them on average" \
+    $level [string map {\\ {}} $gate] [llength $points] \
+    [expr {(abs($gate_x - $center_x) + abs($gate_y - $center_y)) / $dbu}] \
+    [expr {$spread / [llength $points] / $dbu}]]
+}
+
 if {$flops == 0} {
   lappend faults "no flip-flop found"
 }
