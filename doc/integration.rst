@@ -440,9 +440,20 @@ lane and 1.4% to the top.
      - 1.76%
      - sum of the lane row and the row above
 
-The block draws 388.0 mW at TT on the sustained workload (sign-off of run
-top-route-3), of which 377.6 mW are the six lanes at 62.94 mW each
-(sign-off of run lane-route-5).
+The table above holds the drop of release 1.0. Release 1.2 (clean run
+clean-6) draws far less and measures 0.222% (VDD) and 0.194% (VSS) in the
+lane and 0.543% and 0.686% at the top, so the strap drop that the
+specification derives for 62.94 mW per lane is on the safe side.
+
+Release 1.2 draws 159.9 mW at TT on the sustained workload (sign-off of
+clean-6), of which 150.1 mW are the six lanes at 25.02 mW each. Release 1.1
+drew 387.9 mW, with 63.07 mW per lane. The difference is clock gating: each
+SRAM is clocked only in the cycles in which its chip enable is high, and the
+rotator's stages only when they take a valid element (specification,
+section Clock gating and power recovery). Every gate opens while
+``scan_en`` is high, so scan shift clocks every chain flip-flop and every
+SRAM, as before. Of the lane's figure, 15.8 mW are the planned macro
+figures, which the power analysis adds whatever the activity.
 
 Timing views
 ------------

@@ -593,6 +593,11 @@ lane at 95.148 um (1762 sites) by 275.4 um of rows, with one row of margin
 above and below, a die of 95.148 by 275.94 um. The routed lane then
 measures 51.9%.
 
+Release 1.2 keeps this outline. With its clock gates, its hold buffers and
+the recovery of cell sizes, the routed lane measures 52.34% (51.99% in
+release 1.1), within the point allowed, so no smaller outline is needed and
+the top's floorplan stays as it is.
+
 The lane's ``lyr_``, ``sym_``, ``rsv_`` and ``grd_`` pins, ``sym_short``,
 ``sym_long``, the clock and the reset, 311 pins in all, are on the south
 edge within the span of about 60 um between the macro columns, about one
