@@ -440,10 +440,11 @@ lane and 1.4% to the top.
      - 1.76%
      - sum of the lane row and the row above
 
-The table above holds the drop of release 1.0. Release 1.2 (clean run
-clean-6) draws far less and measures 0.222% (VDD) and 0.194% (VSS) in the
-lane and 0.543% and 0.686% at the top, so the strap drop that the
-specification derives for 62.94 mW per lane is on the safe side.
+The table above holds the drop of runs lane-route-5 and top-route-3.
+Release 1.2 (clean run clean-6) draws far less and measures 0.222% (VDD)
+and 0.194% (VSS) in the lane and 0.543% and 0.686% at the top, so the strap
+drop that the specification derives for 62.94 mW per lane is on the safe
+side.
 
 Release 1.2 draws 159.9 mW at TT on the sustained workload (sign-off of
 clean-6), of which 150.1 mW are the six lanes at 25.02 mW each. Release 1.1
