@@ -37,7 +37,10 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 # A second call reached 34 ps further than the first, which stops at sizing.
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $lane_eco_hold_margin
+# Hold repair pads only ends that miss the margin. Left to pad the ends that
+# meet it narrowly, it added about 300 buffers to the lane of release 1.2,
+# none at an end that missed, and took the lane past 53% utilization.
+repair_timing -hold -hold_margin $lane_eco_hold_margin -hold_missed_only
 
 # area recovery
 # The replacement gates take 1.7 points of utilization that the fixed outline
@@ -111,7 +114,7 @@ puts [format "recovery: %d cells downsized, %.1f um2" [expr {[llength $downsizin
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $lane_eco_hold_margin
+repair_timing -hold -hold_margin $lane_eco_hold_margin -hold_missed_only
 repair_design
 set moving [eco_changed_cells $block $masters]
 puts "repair: [llength $moving] cells added or resized"
