@@ -360,3 +360,51 @@ pin order, ports or M7. Setup reads +36.1 ps in functional mode and
 +7.04 ns in shift mode at SS, hold +11.8 ps at FF in both, and the drop
 0.546% on VDD and 0.478% on VSS. Port skew is 20.7 ps and clock slew
 32.5 ps. ``make check-eco-util-lane`` passed at 52.70%.
+
+Release 1.2
+-----------
+
+Release 1.2 made the kit-update ECO again on its own base lane, with the
+same scripts but one change, in clean run clean-7 (commit 0690449). The edit
+replaced 1,876 withdrawn cells (1,656 FAx1 and 220 MAJx2), and the repair
+found the setup slack at -82.0 ps and the hold slack at +8.3 ps on the
+updated kit::
+
+    repair: setup slack -82.04 ps, hold slack 8.26 ps before
+    recovery: 6878 cells downsized, 256.1 um2
+    repair: 7107 cells added or resized
+    finish: utilization 52.96% of 95.148 x 275.400 um, 52% at a width of 96.9 um
+
+The base lane of release 1.2 routes at 52.34% where that of 1.1 routed at
+51.99%, and in clean run clean-6 the ECO lane came out at 53.05%, over its
+window. The hold repair had padded about 300 ends that met its 6 ps margin
+narrowly, none that missed it. It now pads only ends that miss the margin
+(``runs/power_recovery.rst``, section Clean run clean-6 and the ECO lane's
+utilization), and the ECO lane needs no hold buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (clean-5)
+     - Release 1.2 (clean-7)
+   * - setup, func, SS (ps)
+     - +41.4
+     - +38.2
+   * - hold, FF (ps)
+     - +10.5
+     - +8.3
+   * - utilization (own check)
+     - 52.78%
+     - 52.96%
+   * - workload power at TT (mW)
+     - 63.21
+     - 25.12
+
+Its sign-off::
+
+    SIGNOFF PASS prm_lane-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``frozen`` check counted 5,520 cells added, 2,672 removed, 1,900
+resized and 9 moved, and 12,958 nets rerouted, with no change of outline,
+pins, pin order, ports or M7.
