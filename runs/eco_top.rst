@@ -214,3 +214,22 @@ passed in both modes at SS and FF: registers setup +36.2 ps at SS and hold
 +11.8 ps at FF, inputs setup +28.1 ps and hold +32.4 ps, outputs setup
 +115.0 ps and hold +19.6 ps. The scan shift of the ECO top passed through
 all 52 chains (40,732 flops), and SLVT is 5.8% of its cells.
+
+Release 1.2
+-----------
+
+In clean run clean-7 (commit 0690449) the top's ECO ran on the base top of
+release 1.2 with the views of its ECO lane. The edit replaced 36 withdrawn
+cells and swapped 3,109 cells whose Vt or size the update changed, and the
+repair found nothing to mend::
+
+    repair: setup slack 19.4 ps, hold slack 15.8 ps before
+    SIGNOFF PASS prm_top-eco: 31 passed; not applicable: antenna, faults, record
+
+Setup reads +16.3 ps at SS in functional mode (release 1.1: +47.7 ps) and
++0.43 ns in shift mode, hold +15.8 ps at FF, and the drop 0.557% on VDD and
+0.700% on VSS. The worst setup paths are those of the base top, from
+``s_axis_*`` into the distributor's input skid. The ``frozen`` check
+counted 1,241 cells added, 36 removed, 3,216 resized, 1 moved and 3,165
+nets rerouted, with no change of outline, pins, pin order, ports, M8 or M9.
+The workload takes 160.8 mW at TT (release 1.1: 389.1 mW).
