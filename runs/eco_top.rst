@@ -219,11 +219,13 @@ Release 1.2
 -----------
 
 In clean run clean-7 (commit 0690449) the top's ECO ran on the base top of
-release 1.2 with the views of its ECO lane. The edit replaced 36 withdrawn
-cells and swapped 3,109 cells whose Vt or size the update changed, and the
-repair found nothing to mend::
+release 1.2 with the views of its ECO lane. The edit replaced 3,142
+withdrawn cells (3,109 INVxp33, of which 3 were folded into their
+neighbours and 3,106 swapped for an allowed inverter, and 33 FAx1), and the
+repair then added or resized 1,258 cells::
 
     repair: setup slack 19.4 ps, hold slack 15.8 ps before
+    repair: 1258 cells added or resized
     SIGNOFF PASS prm_top-eco: 31 passed; not applicable: antenna, faults, record
 
 Setup reads +16.3 ps at SS in functional mode (release 1.1: +47.7 ps) and
