@@ -220,9 +220,9 @@ Release 1.2
 
 In clean run clean-7 (commit 0690449) the top's ECO ran on the base top of
 release 1.2 with the views of its ECO lane. The edit replaced 3,142
-withdrawn cells (3,109 INVxp33, of which 3 were folded into their
-neighbours and 3,106 swapped for an allowed inverter, and 33 FAx1), and the
-repair then added or resized 1,258 cells::
+withdrawn cells (3,109 INVxp33 and 33 FAx1), and reported 3 inverters
+folded and 3,109 cells swapped. The repair then added or resized 1,258
+cells::
 
     repair: setup slack 19.4 ps, hold slack 15.8 ps before
     repair: 1258 cells added or resized
