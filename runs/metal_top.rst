@@ -119,3 +119,22 @@ first stage of the core side's synchronizer of it
 (``u_cfg_cdc.u_apb_running_sync.meta``). The change hangs one more input on
 the synchronizer's output net, which cost that path 72 ps at SS and left it
 437 ps of slack.
+
+Release 1.2
+-----------
+
+Release 1.2 made metal revision 1 again on its own base top, from the same
+patch and ``flow/metal/connect.tcl``, in clean run clean-7 (commit
+0690449). The script found its spares by query in the new base and used
+57 of them, as in release 1.1: 13 NOR2x1, 11 INVx1, 10 NAND2x1, 9 BUFx2, 9
+BUFx4, 4 AOI22x1 and the flip-flop ``spare_r0_flop_0`` for
+``commit_refused``. Each is listed in ``build/metal/top/changes.txt``::
+
+    SIGNOFF PASS prm_top-metal: 31 passed; not applicable: antenna, faults, record
+
+The ``frozen`` check kept placement, base layers, outline, pins, pin order
+and ports, and counted 0 cells added, moved or resized, 1 removed (the
+tie-low cell of METAL bit 0, which keeps its place with no connection left)
+and 96 nets rerouted. Setup reads +23.3 ps at SS in functional mode (base
+top +24.7 ps) and +0.37 ns in shift mode, hold +15.4 ps at FF, and the
+workload takes 159.93 mW at TT, the base top's figure.
