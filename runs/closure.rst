@@ -418,3 +418,45 @@ test-long-count-fails`` (the copy whose LONG counts wrap was refused, with
 LONG reading 00000004 where 0000ffff is expected on each carrier) also ran
 on the build of clean-5.
 
+
+Release 1.2
+-----------
+
+Release 1.2 recovers power (``runs/power_recovery.rst``). Its clean runs
+built every level, the kit-update ECO and metal revision 1 from the RTL in
+a fresh clone with an empty build folder (``make signoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - clean-6 (f79bb6f)
+     - clean-7 (0690449)
+   * - ``prm_lane-base``
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed
+   * - ``prm_top-base``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+   * - ``prm_lane-eco``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+   * - ``prm_top-eco``
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+   * - ``prm_top-metal``
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+   * - own checks
+     - all but ``check-eco-util-lane`` (53.05%)
+     - all pass, ECO lane at 52.96%
+   * - exit code of ``make signoff``
+     - 2
+     - 0
+
+The two runs built the same DEFs for the base lane, the base top and metal
+revision 1. Only the ECO lane and top differ, by the change of commit
+0690449. ``make signoff`` of clean-7 ended with exit code 0. Verdict lines
+are in ``runs/signoff_lane.txt``, ``signoff_top.txt``,
+``signoff_lane_eco.txt``, ``signoff_top_eco.txt`` and
+``signoff_top_metal.txt``, and the figures in ``runs/signoff.csv``.

@@ -563,3 +563,25 @@ Records of the runs marked with a name are in this folder.
      - 0
      - n/a
      - power_recovery.rst
+   * - clean-6
+     - both
+     - f79bb6f
+     - clean make signoff, exit 2; five sign-offs PASS (lane 28, top 30, ECO lane 29, ECO top 31, metal 31 passed), one own check failed: ECO lane utilization 53.05%
+     - +64.1 lane, +24.7 top, +41.4 ECO lane, +19.2 ECO top, +23.3 metal (sign-off)
+     - 0
+     - +8.2 lane, +15.4 top, +11.2 ECO lane (FF)
+     - 0
+     - 0
+     - 52.34% / 53.05% lane utilization
+     - power_recovery.rst
+   * - clean-7
+     - both
+     - 0690449
+     - clean make signoff, exit 0; five sign-offs PASS (lane 28, top 30, ECO lane 29, ECO top 31, metal 31 passed), every own check passing; power 25.02 lane, 159.93 top, 25.12 ECO lane, 160.82 ECO top, 159.93 metal (mW)
+     - +64.1 lane, +24.7 top, +38.2 ECO lane, +16.3 ECO top, +23.3 metal (sign-off)
+     - 0
+     - +8.2 lane, +15.4 top, +8.3 ECO lane, +15.8 ECO top, +15.4 metal (FF)
+     - 0
+     - 0
+     - 52.34% / 52.96% lane utilization
+     - power_recovery.rst, eco_lane.rst, eco_top.rst, metal_top.rst, signoff_*.txt
