@@ -460,3 +460,10 @@ revision 1. Only the ECO lane and top differ, by the change of commit
 are in ``runs/signoff_lane.txt``, ``signoff_top.txt``,
 ``signoff_lane_eco.txt``, ``signoff_top_eco.txt`` and
 ``signoff_top_metal.txt``, and the figures in ``runs/signoff.csv``.
+
+The sign-off command's release runs on the build of clean-7, one at a
+time, gave SIGNOFF PASS for ``prm_lane-base`` (29 passed) and
+``prm_lane-eco`` (30 passed), each with its record check matching
+``runs/signoff.csv`` (18 of 18 items); their check and verdict lines are in
+``runs/release_1_2.txt``. The release runs of ``prm_top-base``,
+``prm_top-eco`` and ``prm_top-metal`` have not been run.

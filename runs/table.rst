@@ -585,3 +585,14 @@ Records of the runs marked with a name are in this folder.
      - 0
      - 52.34% / 52.96% lane utilization
      - power_recovery.rst, eco_lane.rst, eco_top.rst, metal_top.rst, signoff_*.txt
+   * - clean-7-release
+     - lane
+     - 0690449
+     - signoff run --release of prm_lane-base (29 passed) and prm_lane-eco (30 passed) on the build of clean-7, both SIGNOFF PASS, record checks matching signoff.csv; the three top designs not run
+     - +64.1 lane, +38.2 ECO lane
+     - 0
+     - +8.2 lane, +8.3 ECO lane
+     - 0
+     - 0 (drc 3 of 3 in each run)
+     - n/a
+     - closure.rst, release_1_2.txt
