@@ -596,3 +596,25 @@ Records of the runs marked with a name are in this folder.
      - 0 (drc 3 of 3 in each run)
      - n/a
      - closure.rst, release_1_2.txt
+   * - recovery-trials
+     - lane
+     - 103a639 and a flow change
+     - repair stage alone on the routed lane of lane-pwr-4, recovery margins 60 and 120 ps; 120 ps kept
+     - +57.7 (120 ps), +52.9 (60 ps), flow on extracted wires
+     - 0
+     - +8.0
+     - n/a
+     - not routed
+     - n/a
+     - power_recovery.rst
+   * - eco-util-trials
+     - lane (ECO)
+     - f79bb6f and a flow change
+     - ECO repair and finish of the lane, four hold and recovery settings; hold padding only at missed ends kept (commit 0690449)
+     - +28.3 to +28.7, +21.0 with a 20 ps margin (flow)
+     - 0
+     - +8.3 to +12.0
+     - 0
+     - 0
+     - 53.02% to 52.96% lane utilization
+     - power_recovery.rst
