@@ -441,13 +441,13 @@ lane and 1.4% to the top.
      - sum of the lane row and the row above
 
 The table above holds the drop of runs lane-route-5 and top-route-3.
-Release 1.2 (clean run clean-6) draws far less and measures 0.222% (VDD)
+Release 1.2 (clean run clean-7) draws far less and measures 0.222% (VDD)
 and 0.194% (VSS) in the lane and 0.543% and 0.686% at the top, so the strap
 drop that the specification derives for 62.94 mW per lane is on the safe
 side.
 
 Release 1.2 draws 159.9 mW at TT on the sustained workload (sign-off of
-clean-6), of which 150.1 mW are the six lanes at 25.02 mW each. Release 1.1
+clean-7), of which 150.1 mW are the six lanes at 25.02 mW each. Release 1.1
 drew 387.9 mW, with 63.07 mW per lane. The difference is clock gating: each
 SRAM is clocked only in the cycles in which its chip enable is high, and the
 rotator's stages only when they take a valid element (specification,
