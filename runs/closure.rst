@@ -462,8 +462,9 @@ are in ``runs/signoff_lane.txt``, ``signoff_top.txt``,
 ``signoff_top_metal.txt``, and the figures in ``runs/signoff.csv``.
 
 The sign-off command's release runs on the build of clean-7, one at a
-time, gave SIGNOFF PASS for ``prm_lane-base`` (29 passed) and
-``prm_lane-eco`` (30 passed), each with its record check matching
-``runs/signoff.csv`` (18 of 18 items); their check and verdict lines are in
-``runs/release_1_2.txt``. The release runs of ``prm_top-base``,
-``prm_top-eco`` and ``prm_top-metal`` have not been run.
+time, gave SIGNOFF PASS for ``prm_lane-base`` (29 passed),
+``prm_lane-eco`` (30), ``prm_top-base`` (31), ``prm_top-eco`` (32) and
+``prm_top-metal`` (32), each with its record check matching
+``runs/signoff.csv`` (18 of 18 items for the lanes, 19 of 19 for the
+tops); their check and verdict lines are in ``runs/release_1_2.txt``. The
+top runs took 24, 28 and 31 minutes, most of it in drc.

@@ -586,12 +586,12 @@ Records of the runs marked with a name are in this folder.
      - 52.34% / 52.96% lane utilization
      - power_recovery.rst, eco_lane.rst, eco_top.rst, metal_top.rst, signoff_*.txt
    * - clean-7-release
-     - lane
+     - lane and top
      - 0690449
-     - signoff run --release of prm_lane-base (29 passed) and prm_lane-eco (30 passed) on the build of clean-7, both SIGNOFF PASS, record checks matching signoff.csv; the three top designs not run
-     - +64.1 lane, +38.2 ECO lane
+     - signoff run --release of prm_lane-base (29 passed), prm_lane-eco (30), prm_top-base (31), prm_top-eco (32) and prm_top-metal (32) on the build of clean-7, all SIGNOFF PASS, record checks matching signoff.csv
+     - +64.1 lane, +38.2 ECO lane, +24.7 top, +16.3 ECO top, +23.3 metal
      - 0
-     - +8.2 lane, +8.3 ECO lane
+     - +8.2 lane, +8.3 ECO lane, +15.4 top, +15.8 ECO top, +15.4 metal
      - 0
      - 0 (drc 3 of 3 in each run)
      - n/a
