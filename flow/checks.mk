@@ -338,36 +338,69 @@ report-power: scripts/clock_gating.tcl scripts/power_breakdown.py
 	$(call power_report,prm_lane,$(POWER_LANE_DB),$(POWER_LANE_OUT),--planned $(POWER_LANE_PLANNED))
 	$(call power_report,prm_top,$(POWER_TOP_DB),$(POWER_TOP_OUT),--block prm_lane=$(POWER_LANE_OUT))
 
-# The flow's own power report of the lane with the workload's activity, at
+# The flow's own power report of each level with the workload's activity, at
 # placement, after the tree, at global route, after detailed routing and
-# after the recovery on the routed lane, against the
-# sign-off figures of the same lane. The testbench's workload runs on each
-# stage's netlist, with the top's RTL around it, and one lane's value changes
-# are read into the stage's database at TT.
+# after the recovery on the routed database, against the sign-off figures of
+# the same build. The testbench's workload runs on each stage's netlist: a
+# lane netlist under the top's RTL, of which one lane's value changes are
+# read, or a top netlist over the lanes' RTL, of which the top's own cells
+# and the lanes' pins are read. The lanes' RTL gives the same values at
+# their pins as their netlists, whose equivalence is proven, and keeps the
+# dump small.
 .PHONY: report-power-flow report-power-flow-fails
 
 POWER_FLOW_LANE ?= build/lane
+POWER_FLOW_TOP ?= build/top
 POWER_FLOW_SIGNOFF ?= build/signoff/prm_lane-base
+POWER_FLOW_TOP_SIGNOFF ?= build/signoff/prm_top-base
 POWER_FLOW_OUT ?= $(CHECKS)/power_flow
-POWER_FLOW_TITLE ?= Lane power in mW at TT on the sustained workload, $(POWER_FLOW_LANE)
+POWER_FLOW_TITLE ?= $(POWER_FLOW_LANE) and $(POWER_FLOW_TOP)
 POWER_FLOW_NETLISTS = place cts route final
 POWER_FLOW_STAGES = place cts groute route final
-POWER_FLOW_SCOPE = prm_tb.dut.u_lane_0
-POWER_FLOW_LIBS = $(KIT_LIBS_TT) $(KIT_SRAM_LIBS)
 POWER_FLOW_SIM_FILES = $(TOP_RTL) $(CHECK_SRAM_MODELS) $(CHECK_CELLS) tb/prm_tb.sv tb/prm_tb_pkg.sv \
                        scripts/workload_files.py scripts/scan_shift.py
+POWER_FLOW_SCRIPTS = flow/workload_power.tcl scripts/scan_shift.tcl
 
-# netlist and workload of each database
-# $(1) database
+# each level: layout folder, module, RTL file that the netlist replaces,
+# scope and depth of the dump, constraints, views, settings
+POWER_FLOW_DIR_lane = $(POWER_FLOW_LANE)
+POWER_FLOW_MODULE_lane = prm_lane
+POWER_FLOW_DROP_lane = rtl/prm_lane.sv
+POWER_FLOW_SCOPE_lane = prm_tb.dut.u_lane_0
+POWER_FLOW_DEPTH_lane = 0
+POWER_FLOW_SDC_lane = $(LANE_FUNC_SDC)
+POWER_FLOW_LIBS_lane = $(KIT_LIBS_TT) $(KIT_SRAM_LIBS)
+POWER_FLOW_SETTINGS_lane = flow/lane/settings.tcl
+
+POWER_FLOW_DIR_top = $(POWER_FLOW_TOP)
+POWER_FLOW_MODULE_top = prm_top
+POWER_FLOW_DROP_top = rtl/prm_top.sv
+POWER_FLOW_SCOPE_top = prm_tb.dut
+# the top's nets and its cells' pins, not the lanes' inside
+POWER_FLOW_DEPTH_top = 2
+POWER_FLOW_SDC_top = $(TOP_PD_SDC)
+POWER_FLOW_LIBS_top = $(KIT_LIBS_TT) $(POWER_FLOW_LANE)/prm_lane_TT.lib
+POWER_FLOW_SETTINGS_top = flow/top/settings.tcl
+
+# the database of each stage
+POWER_FLOW_DB_place = place
+POWER_FLOW_DB_cts = cts
+POWER_FLOW_DB_groute = cts
+POWER_FLOW_DB_route = route
+POWER_FLOW_DB_final = final
+
+# netlist and workload of one database
+# $(1) level, $(2) database
 define power_flow_workload
-$(POWER_FLOW_OUT)/$(1)/lane.vcd: $(POWER_FLOW_LANE)/$(1).odb scripts/scan_shift.tcl $(POWER_FLOW_SIM_FILES)
+$(POWER_FLOW_OUT)/$(1)/$(2)/workload.vcd: $(POWER_FLOW_DIR_$(1))/$(2).odb $(POWER_FLOW_SCRIPTS) $(POWER_FLOW_SIM_FILES)
 	mkdir -p $$(@D)
-	SCAN_DB=$$< SCAN_NETLIST=$$(@D)/prm_lane.v $$(PNR) -exit scripts/scan_shift.tcl > $$(@D)/netlist.log 2>&1
-	test -s $$(@D)/prm_lane.v
-	python3 scripts/workload_files.py --netlist $$(@D)/prm_lane.v --module prm_lane \
-	    --rtl $$(TOP_RTL) --drop rtl/prm_lane.sv --bench tb/prm_tb_pkg.sv tb/prm_tb.sv \
-	    --cells $$(CHECK_CELLS) --models $$(CHECK_SRAM_MODELS) \
-	    --scope $$(POWER_FLOW_SCOPE) --vcd $$@.part --out $$(@D)
+	SCAN_DB=$$< SCAN_NETLIST=$$(@D)/$(POWER_FLOW_MODULE_$(1)).v $$(PNR) -exit scripts/scan_shift.tcl \
+	    > $$(@D)/netlist.log 2>&1
+	test -s $$(@D)/$(POWER_FLOW_MODULE_$(1)).v
+	python3 scripts/workload_files.py --netlist $$(@D)/$(POWER_FLOW_MODULE_$(1)).v \
+	    --module $(POWER_FLOW_MODULE_$(1)) --rtl $$(TOP_RTL) --drop $(POWER_FLOW_DROP_$(1)) \
+	    --bench tb/prm_tb_pkg.sv tb/prm_tb.sv --cells $$(CHECK_CELLS) --models $$(CHECK_SRAM_MODELS) \
+	    --scope $(POWER_FLOW_SCOPE_$(1)) --depth $(POWER_FLOW_DEPTH_$(1)) --vcd $$@.part --out $$(@D)
 	rm -f $$@.part
 	$$(call simulate_netlist_with,$$(@D)/files.f,prm_tb,workload_dump) +test=workload +period_ns=0.943 \
 	    > $$(@D)/workload.log 2>&1
@@ -376,50 +409,54 @@ $(POWER_FLOW_OUT)/$(1)/lane.vcd: $(POWER_FLOW_LANE)/$(1).odb scripts/scan_shift.
 	mv $$@.part $$@
 endef
 
-$(foreach netlist,$(POWER_FLOW_NETLISTS),$(eval $(call power_flow_workload,$(netlist))))
-
-# power of each stage
-POWER_FLOW_DB_place = place
-POWER_FLOW_DB_cts = cts
-POWER_FLOW_DB_groute = cts
-POWER_FLOW_DB_route = route
-POWER_FLOW_DB_final = final
-
-# $(1) stage
+# power of one stage
+# $(1) level, $(2) stage
 define power_flow_stage
-$(POWER_FLOW_OUT)/$(1).tsv: $(POWER_FLOW_OUT)/$(POWER_FLOW_DB_$(1))/lane.vcd \
-    $(POWER_FLOW_LANE)/$(POWER_FLOW_DB_$(1)).odb flow/lane/workload_power.tcl $(LANE_SCRIPTS) $(POWER_FLOW_LIBS)
-	WORKLOAD_STAGE=$(1) WORKLOAD_DB=$(POWER_FLOW_LANE)/$(POWER_FLOW_DB_$(1)).odb \
-	WORKLOAD_SPEF=$(POWER_FLOW_LANE)/$(POWER_FLOW_DB_$(1)).spef WORKLOAD_VCD=$$< \
-	WORKLOAD_SCOPE=$(subst .,/,$(POWER_FLOW_SCOPE)) WORKLOAD_LIBS="$(POWER_FLOW_LIBS)" \
-	WORKLOAD_TSV=$$@.part $$(PNR) -exit flow/lane/workload_power.tcl > $(POWER_FLOW_OUT)/$(1).log 2>&1
+$(POWER_FLOW_OUT)/$(1)/$(2).tsv: $(POWER_FLOW_OUT)/$(1)/$(POWER_FLOW_DB_$(2))/workload.vcd \
+    $(POWER_FLOW_DIR_$(1))/$(POWER_FLOW_DB_$(2)).odb $(POWER_FLOW_SCRIPTS) $(POWER_FLOW_SETTINGS_$(1)) \
+    $(POWER_FLOW_LIBS_$(1)) $(POWER_FLOW_SDC_$(1))
+	$(call power_flow_run,$(1),$(2),$(POWER_FLOW_DB_$(2)),$$<,$(subst .,/,$(POWER_FLOW_SCOPE_$(1))),$$@.part) \
+	    > $(POWER_FLOW_OUT)/$(1)/$(2).log 2>&1
 	mv $$@.part $$@
 endef
 
-$(foreach stage,$(POWER_FLOW_STAGES),$(eval $(call power_flow_stage,$(stage))))
+# $(1) level, $(2) stage, $(3) database, $(4) VCD, $(5) scope, $(6) table
+power_flow_run = WORKLOAD_LEVEL=$(1) WORKLOAD_STAGE=$(2) WORKLOAD_DB=$(POWER_FLOW_DIR_$(1))/$(3).odb \
+	WORKLOAD_SPEF=$(POWER_FLOW_DIR_$(1))/$(3).spef WORKLOAD_VCD=$(4) WORKLOAD_SCOPE=$(5) \
+	WORKLOAD_LIBS="$(POWER_FLOW_LIBS_$(1))" WORKLOAD_SDC=$(POWER_FLOW_SDC_$(1)) WORKLOAD_RC=$(KIT_DIR)/setRC.tcl \
+	WORKLOAD_THREADS=4 WORKLOAD_TSV=$(6) $(PNR) -exit flow/workload_power.tcl
 
-$(POWER_FLOW_OUT)/power.rst: $(foreach stage,$(POWER_FLOW_STAGES),$(POWER_FLOW_OUT)/$(stage).tsv) \
-    scripts/workload_power_table.py $(POWER_LANE_PLANNED)
-	python3 scripts/workload_power_table.py $(filter %.tsv,$^) --planned $(POWER_LANE_PLANNED) \
-	    $(if $(POWER_FLOW_SIGNOFF),--signoff $(POWER_FLOW_SIGNOFF)) --title '$(POWER_FLOW_TITLE)' > $@.part
+$(foreach level,lane top,$(foreach netlist,$(POWER_FLOW_NETLISTS),\
+  $(eval $(call power_flow_workload,$(level),$(netlist)))))
+$(foreach level,lane top,$(foreach stage,$(POWER_FLOW_STAGES),\
+  $(eval $(call power_flow_stage,$(level),$(stage)))))
+
+$(POWER_FLOW_OUT)/power.rst: $(foreach level,lane top,$(foreach stage,$(POWER_FLOW_STAGES),\
+    $(POWER_FLOW_OUT)/$(level)/$(stage).tsv)) scripts/workload_power_table.py $(POWER_LANE_PLANNED)
+	python3 scripts/workload_power_table.py $(foreach stage,$(POWER_FLOW_STAGES),$(POWER_FLOW_OUT)/lane/$(stage).tsv) \
+	    --planned $(POWER_LANE_PLANNED) $(if $(POWER_FLOW_SIGNOFF),--signoff $(POWER_FLOW_SIGNOFF)) \
+	    --title 'Lane power in mW at TT on the sustained workload, $(POWER_FLOW_TITLE)' > $@.part
+	echo >> $@.part
+	python3 scripts/workload_power_table.py $(foreach stage,$(POWER_FLOW_STAGES),$(POWER_FLOW_OUT)/top/$(stage).tsv) \
+	    --block prm_lane=$(POWER_FLOW_SIGNOFF) --views 'Lane pins' --added 'Lanes' \
+	    $(if $(POWER_FLOW_TOP_SIGNOFF),--signoff $(POWER_FLOW_TOP_SIGNOFF)) \
+	    --title 'Top power in mW at TT on the sustained workload, $(POWER_FLOW_TITLE)' >> $@.part
 	mv $@.part $@
 	cat $@
 
 report-power-flow:
 	rm -rf $(POWER_FLOW_OUT)
 	$(MAKE) -j3 $(POWER_FLOW_OUT)/power.rst report-power-flow-fails
-	rm -f $(POWER_FLOW_OUT)/*/lane.vcd
+	rm -f $(POWER_FLOW_OUT)/*/*/workload.vcd
 
-# The report must refuse activity that leaves pins of the lane without a
-# value: here the routed lane reads the values simulated on the placed
-# netlist, which has no clock tree and none of the later repairs.
+# The report must refuse activity that leaves pins without a value: here
+# the routed lane reads the values simulated on the placed netlist, which
+# has no clock tree and none of the later repairs.
 POWER_FLOW_FAILS = $(POWER_FLOW_OUT)/fails
 
-report-power-flow-fails: $(POWER_FLOW_OUT)/place/lane.vcd
+report-power-flow-fails: $(POWER_FLOW_OUT)/lane/place/workload.vcd
 	mkdir -p $(POWER_FLOW_FAILS)
-	! WORKLOAD_STAGE=final WORKLOAD_DB=$(POWER_FLOW_LANE)/final.odb WORKLOAD_SPEF=$(POWER_FLOW_LANE)/final.spef \
-	    WORKLOAD_VCD=$< WORKLOAD_SCOPE=$(subst .,/,$(POWER_FLOW_SCOPE)) WORKLOAD_LIBS="$(POWER_FLOW_LIBS)" \
-	    WORKLOAD_TSV=$(POWER_FLOW_FAILS)/final.tsv $(PNR) -exit flow/lane/workload_power.tcl \
+	! $(call power_flow_run,lane,final,final,$<,$(subst .,/,$(POWER_FLOW_SCOPE_lane)),$(POWER_FLOW_FAILS)/final.tsv) \
 	    > $(POWER_FLOW_FAILS)/final.log 2>&1
 	grep -E 'workload power: [0-9]+ pins annotated from the simulation, [1-9][0-9]* left without activity' \
 	    $(POWER_FLOW_FAILS)/final.log

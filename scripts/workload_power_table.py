@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Table of the flow's lane power report at each stage, against sign-off.
+"""Table of the flow's power report of one level at each stage, against sign-off.
 
-Each stage's TSV comes from flow/lane/workload_power.tcl. The planned SRAM
-figures of the specification (power.macro_mw of the sign-off settings) are
-added to what the macro views give, as sign-off adds them. A sign-off
-report.json, when given, adds its figures as the last row.
+Each stage's TSV comes from flow/workload_power.tcl. The figure that
+sign-off adds for each macro or block is added here too: for an SRAM the
+specification's planned figure (power.macro_mw of the sign-off settings),
+for a hardened lane its own sign-off figure (power_mw of its report.json).
+A sign-off report.json, when given, adds its figures as the last row.
 """
 import argparse
 import json
@@ -44,14 +45,30 @@ def read_stage(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('tsv', nargs='+', type=Path, help="stages' TSVs, in flow order")
-    parser.add_argument('--planned', type=Path, required=True, help='sign-off settings with power.macro_mw')
+    parser.add_argument('--planned', type=Path, help='sign-off settings with power.macro_mw')
+    parser.add_argument('--block', action='append', default=[], metavar='MASTER=FOLDER',
+                        help="a hardened block and the sign-off folder of its own run")
+    parser.add_argument('--views', default='SRAM views', help='heading of the macro views column')
+    parser.add_argument('--added', default='SRAM planned', help='heading of the added figures column')
     parser.add_argument('--signoff', type=Path, help="sign-off folder of the same lane, for its figures")
     parser.add_argument('--title', required=True)
     args = parser.parse_args()
 
-    planned_mw = tomllib.loads(args.planned.read_text()).get('power', {}).get('macro_mw')
+    planned_mw = {}
+    if args.planned:
+        planned_mw = tomllib.loads(args.planned.read_text()).get('power', {}).get('macro_mw')
+        if not planned_mw:
+            fail(f"{args.planned} has no power.macro_mw")
+    for entry in args.block:
+        master, _, folder = entry.partition('=')
+        if not master or not folder:
+            fail(f"--block {entry}: not MASTER=FOLDER")
+        try:
+            planned_mw[master] = json.loads((Path(folder) / 'report.json').read_text())['figures']['power_mw']
+        except (OSError, KeyError, ValueError) as error:
+            fail(f"--block {entry}: no power_mw in its report.json ({error})")
     if not planned_mw:
-        fail(f"{args.planned} has no power.macro_mw")
+        fail("neither --planned nor --block gives a figure to add")
 
     rows = []
     for path in args.tsv:
@@ -72,8 +89,9 @@ def main():
         except KeyError as error:
             fail(f"{args.signoff}/report.json has no figure {error}")
 
-    head = ['Stage', 'Flip-flops', 'Logic', 'Clock', 'SRAM views', 'SRAM planned', 'Total']
-    body = [[row[0]] + [f"{value:.2f}" for value in row[1:]] for row in rows]
+    head = ['Stage', 'Flip-flops', 'Logic', 'Clock', args.views, args.added, 'Total']
+    # a figure that rounds to zero is shown without its sign
+    body = [[row[0]] + [f"{value if abs(value) >= 0.005 else 0.0:.2f}" for value in row[1:]] for row in rows]
     widths = [max(len(line[index]) for line in [head] + body) for index in range(len(head))]
     rule = '  '.join('=' * width for width in widths)
     print(args.title)

@@ -1,25 +1,29 @@
-source [file join [file dirname [info script]] settings.tcl]
-
-# The flow's own power report of one lane stage at TT, with the activity of
-# the testbench's sustained workload, simulated on that stage's netlist.
-# Stages: place (ideal clock, placement parasitics), cts (propagated clock,
-# placement parasitics), groute (the tree's database after global routing,
-# global-route parasitics), route (detailed routing, its extraction) and
-# final (after the recovery on the routed lane and fill, its extraction).
+# The flow's own power report of one stage of a level at TT, with the
+# activity of the testbench's sustained workload, simulated on that stage's
+# netlist. Stages: place (ideal clock, placement parasitics), cts
+# (propagated clock, placement parasitics), groute (the tree's database
+# after global routing, global-route parasitics), route (detailed routing,
+# its extraction) and final (after the recovery on the routed database and
+# fill, its extraction).
+set level $::env(WORKLOAD_LEVEL)
+if {$level ni {lane top}} {
+  error "workload power: unknown level $level"
+}
+source [file join [file dirname [info script]] $level settings.tcl]
 set stage $::env(WORKLOAD_STAGE)
 if {$stage ni {place cts groute route final}} {
   error "workload power: unknown stage $stage"
 }
 read_db $::env(WORKLOAD_DB)
-set_thread_count $::env(LANE_THREADS)
+set_thread_count $::env(WORKLOAD_THREADS)
 foreach lib $::env(WORKLOAD_LIBS) {
   read_liberty $lib
 }
-source $::env(LANE_RC)
-set_wire_rc -clock -layer $lane_clock_rc_layer
-set_routing_layers -signal $lane_signal_layers -clock $lane_clock_layers
+source $::env(WORKLOAD_RC)
+set_wire_rc -clock -layer [set ${level}_clock_rc_layer]
+set_routing_layers -signal [set ${level}_signal_layers] -clock [set ${level}_clock_layers]
 set ::clock_tree_built [expr {$stage ne "place"}]
-read_sdc $::env(LANE_FUNC_SDC)
+read_sdc $::env(WORKLOAD_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -40,7 +44,7 @@ switch $stage {
   }
 }
 
-# activity: every pin of the lane from the simulation, none left to defaults
+# activity: every pin from the simulation, none left to defaults
 read_vcd -scope $::env(WORKLOAD_SCOPE) $::env(WORKLOAD_VCD)
 tee -variable annotation {report_activity_annotation}
 if {![regexp -line {^vcd\s+(\d+)\s*$} $annotation -> from_vcd]
@@ -61,7 +65,7 @@ foreach group {Sequential Combinational Clock Macro Total} {
   lappend row [format %.4f [expr {$total * 1e3}]]
 }
 
-# macros of each master, for the planned figures
+# macros and blocks of each master, for the figures added to their views
 set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -75,4 +79,4 @@ set table [open $::env(WORKLOAD_TSV) w]
 puts $table [join {stage sequential_mw combinational_mw clock_mw macro_views_mw total_mw macros} \t]
 puts $table [join $row \t]
 close $table
-puts "workload power: $stage, $from_vcd pins annotated, [lindex $row 5] mW of cells and macro views"
+puts "workload power: $level $stage, $from_vcd pins annotated, [lindex $row 5] mW of cells and macro views"
