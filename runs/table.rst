@@ -619,13 +619,13 @@ Records of the runs marked with a name are in this folder.
      - 53.02% to 52.96% lane utilization
      - power_recovery.rst
    * - power-flow-1.1, power-flow-1.2
-     - lane
-     - 9227f39 (report), builds of clean-5 (a84d9ed) and clean-7 (0690449)
-     - make report-power-flow at placement, tree, global route, detailed route and after recovery, bench passed on all eight netlists, every lane pin annotated; lane power 61.14 to 63.23 mW (1.1) and 23.37 to 25.18 mW (1.2) against sign-off's 63.07 and 25.02 mW
+     - lane and top
+     - 6ba68e9 (report), builds of clean-5 (a84d9ed) and clean-7 (0690449)
+     - make report-power-flow at placement, tree, global route, detailed route and after recovery, bench passed on all 16 netlists, every pin annotated; lane 61.14 to 63.23 mW (1.1) and 23.37 to 25.18 mW (1.2) against sign-off's 63.07 and 25.02 mW; top 384.63 to 387.99 mW and 156.31 to 159.98 mW against 387.93 and 159.93 mW
      - n/a
      - n/a
      - n/a
-     - 1 track at the report's own global route (1.2)
+     - lane 4 and 1 tracks, top 8 and 4 tracks, at the report's own global route (1.1, 1.2)
      - n/a
      - n/a
      - power_recovery.rst
