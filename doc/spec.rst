@@ -928,8 +928,11 @@ slew at every corner is checked at the layout.
 
 The macro clock pins then toggle only in access cycles, which should bring
 their 39.9 mW to about 2.6 mW and the lane to about 26 mW (an estimate from
-the 1.1 enable duties). The goal is 85% of the 1.1 figure at every design
-(53.6 mW for the base lane and 329.7 mW for the base top).
+the 1.1 enable duties). The saving rests on the views charging the clock pin
+on every edge with no condition on ``ce_in``, and a memory that draws less
+while it is not enabled would show less of it. The goal is 85% of the 1.1
+figure at every design (53.6 mW for the base lane and 329.7 mW for the base
+top).
 
 Clocks and scan
 ---------------
