@@ -1,4 +1,4 @@
-set options [dict merge {dont_use {} blackbox {} resets {} clock_gate {} threads 4} $argv]
+set options [dict merge {dont_use {} blackbox {} resets {} clock_gate {} threads 4 effort medium derate 0.05} $argv]
 foreach key [dict keys $options] {
     set $key [dict get $options $key]
 }
@@ -56,11 +56,11 @@ if {[llength $clock_gate]} {
 
 # build
 # A leakage price of 0.2 on the leakier twin keeps SLVT to the paths that need
-# it, well inside the limit of 28% of the cells. A further 5% late derate,
-# for synthesis alone, leaves the layout some margin on register paths.
-set_layout_estimate -figures {leak_price 0.2 derate 0.05}
+# it, well inside the limit of 28% of the cells. A further late derate, for
+# synthesis alone, leaves the layout some margin on register paths.
+set_layout_estimate -figures [list leak_price 0.2 derate $derate]
 file delete -force $out/stages
-synthesize -stages $out/stages
+synthesize -effort $effort -stages $out/stages
 
 # results
 write_netlist $out/$top.v
