@@ -6,6 +6,13 @@ include flow/kit.mk
 include flow/kit_update.mk
 include tools/tools.mk
 
+# speed grade
+# GRADE=fast selects the 1.20 GHz grade, which the targets fast-NAME make.
+GRADE ?= base
+ifeq ($(GRADE),fast)
+include flow/fast/grade.mk
+endif
+
 .PHONY: all synth-lane synth-top eq-lane eq-lane-placed eq-top ci ci-model ci-function ci-lane ci-early ci-gates FORCE
 .PHONY: signoff signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-metal signoff-checks
 
@@ -35,6 +42,11 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF*
 # Enabled register banks of 16 bits or more get this gate in place of their
 # hold multiplexers. It saves about a quarter of the lane's cells.
 SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
+# effort and the extra late derate of synthesis alone, which leaves the
+# layout some margin on register paths
+SYNTH_EFFORT ?= medium
+SYNTH_DERATE ?= 0.05
+
 LANE_DONT_USE = $(SYNTH_DONT_USE) DFFASRHQNx1_*
 TOP_DONT_USE = $(SYNTH_DONT_USE)
 
@@ -45,14 +57,14 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 
 # lane synthesis
 LANE_RTL := $(call design_files,designs/prm_lane.json)
-LANE_SDC = constraints/prm_lane_func.sdc
-LANE_SYNTH = build/synth
+LANE_SDC ?= constraints/prm_lane_func.sdc
+LANE_SYNTH ?= build/synth
 
 synth-lane: $(LANE_SYNTH)/prm_lane.v
 
 LANE_SYNTH_INPUTS = designs/prm_lane.json $(LANE_RTL) $(LANE_SDC) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) \
                     $(SYNTH_TOOL_FILES) flow/kit.mk scripts/vt_share.tcl
-LANE_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(LANE_DONT_USE) $(SYNTH_CLOCK_GATE) $(SLVT_LIMIT)
+LANE_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(LANE_DONT_USE) $(SYNTH_CLOCK_GATE) $(SLVT_LIMIT) $(SYNTH_EFFORT) $(SYNTH_DERATE)
 
 $(LANE_SYNTH)/prm_lane.inputs: FORCE
 	$(call stamp,$(LANE_SYNTH_INPUTS),$(LANE_SYNTH_WORDS))
@@ -76,15 +88,15 @@ $(LANE_EQ)/passed: $(LANE_EQ)/inputs
 
 # top synthesis, with the hardened lanes as black boxes
 TOP_RTL := $(call design_files,designs/prm_top.json)
-TOP_SDC = constraints/prm_top_func.sdc
-TOP_SYNTH = build/synth_top
+TOP_SDC ?= constraints/prm_top_func.sdc
+TOP_SYNTH ?= build/synth_top
 TOP_ASYNC_SCOPE = u_*_reset_sync.*
 
 synth-top: $(TOP_SYNTH)/prm_top.v
 
 TOP_SYNTH_INPUTS = designs/prm_top.json $(TOP_RTL) $(TOP_SDC) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) \
                    $(SYNTH_TOOL_FILES) flow/kit.mk scripts/vt_share.tcl
-TOP_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(TOP_DONT_USE) $(SYNTH_CLOCK_GATE) $(SLVT_LIMIT) $(TOP_ASYNC_SCOPE)
+TOP_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(TOP_DONT_USE) $(SYNTH_CLOCK_GATE) $(SLVT_LIMIT) $(TOP_ASYNC_SCOPE) $(SYNTH_EFFORT) $(SYNTH_DERATE)
 
 $(TOP_SYNTH)/prm_top.inputs: FORCE
 	$(call stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_WORDS))
@@ -199,5 +211,9 @@ signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane che
                 check-kit-update check-eco-withdrawn check-eco-macros check-eco-util-lane report-scan-enable \
                 check-scan-top-metal check-reset-x-metal check-flat-metal check-vt-final-metal report-clock-arrival \
                 test-gate-enables test-gate-enables-fails report-power
+
+# the 1.20 GHz grade's own make
+fast-%: kit-update
+	$(MAKE) GRADE=fast $*
 
 FORCE:

@@ -1,4 +1,4 @@
-CHECKS = build/checks
+CHECKS ?= build/checks
 CHECK_LANE_DB ?= build/lane/final.odb
 CHECK_TOP_DB ?= build/top/final.odb
 CHECK_LANE_CHAINS = 8
@@ -144,11 +144,11 @@ check-reset-x-fails:
 # utilization of the routed lane
 .PHONY: check-util-lane check-util-fails
 
-check-util-lane: build/lane/final.odb scripts/utilization.tcl
+check-util-lane: $(CHECK_LANE_DB) scripts/utilization.tcl
 	UTIL_DB=$< UTIL_TARGET=52 UTIL_WINDOW=1 $(PNR) -exit scripts/utilization.tcl
 
 # The check must refuse the same lane held to a target it misses.
-check-util-fails: build/lane/final.odb scripts/utilization.tcl
+check-util-fails: $(CHECK_LANE_DB) scripts/utilization.tcl
 	! UTIL_DB=$< UTIL_TARGET=60 UTIL_WINDOW=1 $(PNR) -exit scripts/utilization.tcl
 
 # flat timing of the top with the six routed lanes, from the netlists and
@@ -461,3 +461,25 @@ report-power-flow-fails: $(POWER_FLOW_OUT)/lane/place/workload.vcd
 	grep -E 'workload power: [0-9]+ pins annotated from the simulation, [1-9][0-9]* left without activity' \
 	    $(POWER_FLOW_FAILS)/final.log
 	test ! -e $(POWER_FLOW_FAILS)/final.tsv
+
+# worst setup slack at SS and failing endpoints by class of path, on one
+# stage's database of either level, for the run records
+.PHONY: report-path-classes-lane report-path-classes-top
+
+PATHS_STAGE ?= place
+PATHS_OUT ?= $(CHECKS)/paths
+
+# $(1) level, $(2) folder, $(3) constraints, $(4) further libraries
+define path_classes
+	mkdir -p $(PATHS_OUT)
+	PATHS_LEVEL=$(1) PATHS_DB=$(2)/$(PATHS_STAGE).odb PATHS_SPEF='$(wildcard $(2)/$(PATHS_STAGE).spef)' \
+	    PATHS_SDC=$(3) PATHS_STAGE=$(PATHS_STAGE) PATHS_LIBS='$(KIT_LIBS_SS) $(KIT_SRAM_LIBS) $(4)' \
+	    PATHS_RC=$(LANE_RC) $(PNR) -exit scripts/path_classes.tcl 2>&1 | tee $(PATHS_OUT)/$(1)_$(PATHS_STAGE).log
+	grep -q '^path classes: done' $(PATHS_OUT)/$(1)_$(PATHS_STAGE).log
+endef
+
+report-path-classes-lane: scripts/path_classes.tcl
+	$(call path_classes,lane,$(LANE_PD),$(LANE_FUNC_SDC),)
+
+report-path-classes-top: scripts/path_classes.tcl
+	$(call path_classes,top,$(TOP_PD),$(TOP_PD_SDC),$(TOP_PD_LANE_LIB))

@@ -47,7 +47,7 @@ def main():
     technology.load(args.lyt)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
 
     libraries = []

@@ -1,4 +1,4 @@
-LANE_PD = build/lane
+LANE_PD ?= build/lane
 LANE_NETLIST ?= $(LANE_SYNTH)/prm_lane.v
 LANE_FUNC_SDC ?= constraints/prm_lane_func.sdc
 LANE_SHIFT_SDC ?= constraints/prm_lane_shift.sdc
@@ -15,11 +15,12 @@ LANE_LYT ?= $(KIT_DIR)/KLayout/asap7.lyt
 LANE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 export LANE_NETLIST LANE_FUNC_SDC LANE_SHIFT_SDC LANE_THREADS LANE_CORE_WIDTH LANE_DONT_USE
-export LANE_TRACKS LANE_RC LANE_RCX LANE_SLOW_LIBS LANE_FAST_LIBS
+export LANE_TRACKS LANE_RC LANE_RCX LANE_SLOW_LIBS LANE_FAST_LIBS LANE_GRADE_SETTINGS
 export KIT_TECH_LEF KIT_CELL_LEFS KIT_SRAM_LEFS
 export LANE_BUILD = $(LANE_PD)
 
-LANE_SCRIPTS = flow/lane/settings.tcl flow/lane/kit.tcl
+LANE_GRADE_SETTINGS ?=
+LANE_SCRIPTS = flow/lane/settings.tcl flow/lane/kit.tcl $(LANE_GRADE_SETTINGS)
 LANE_KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEFS) $(LANE_SLOW_LIBS) \
                  $(LANE_TRACKS) $(LANE_RC)
 LANE_WORDS = $(PNR) $(LANE_THREADS) $(LANE_CORE_WIDTH) $(LANE_DONT_USE)
@@ -127,6 +128,7 @@ $(LANE_PD)/final.gds: $(LANE_PD)/final.def flow/lane/gds.py $(KIT_TECH_LEF) $(KI
 	$(LANE_PYTHON) flow/lane/gds.py --def $< --lyt $(LANE_LYT) --out $@ \
 	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEFS) --gds $(KIT_CELL_GDS) \
 	    2>&1 | tee $(LANE_PD)/gds.log
+	! grep -q 'Macro not found' $(LANE_PD)/gds.log
 
 # picture of the routed lane
 $(LANE_PD)/lane_final.png: $(LANE_PD)/final.def flow/lane/final_image.tcl

@@ -127,3 +127,10 @@ proc read_lane_constraints {} {
     define_scene shift_FF -mode shift -liberty $::env(LANE_FAST_LIBS)
   }
 }
+
+# speed grade
+# A grade other than the base one changes some of the values above in a file
+# of its own.
+if {[info exists ::env(LANE_GRADE_SETTINGS)] && $::env(LANE_GRADE_SETTINGS) ne ""} {
+  source $::env(LANE_GRADE_SETTINGS)
+}

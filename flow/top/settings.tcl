@@ -163,3 +163,10 @@ set top_recover_margin 120
 # fill
 set top_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# speed grade
+# A grade other than the base one changes some of the values above in a file
+# of its own.
+if {[info exists ::env(TOP_GRADE_SETTINGS)] && $::env(TOP_GRADE_SETTINGS) ne ""} {
+  source $::env(TOP_GRADE_SETTINGS)
+}

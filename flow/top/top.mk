@@ -1,4 +1,4 @@
-TOP_PD = build/top
+TOP_PD ?= build/top
 TOP_PD_FLOW = flow/top
 TOP_PD_THREADS = 4
 TOP_PD_NETLIST ?= build/synth_top/prm_top.v
@@ -9,6 +9,9 @@ TOP_PD_LANE_LIB_FF ?= build/lane/prm_lane_FF.lib
 TOP_PD_LANE_GDS ?= build/lane/final.gds
 TOP_PD_SHIFT_SDC ?= constraints/prm_top_shift.sdc
 TOP_PD_LYT ?= $(KIT_DIR)/KLayout/asap7.lyt
+TOP_PD_RC ?= $(KIT_DIR)/setRC.tcl
+TOP_PD_RCX ?= $(KIT_DIR)/rcx_patterns.rules
+TOP_PD_GRADE_SETTINGS ?=
 TOP_PD_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 
@@ -30,14 +33,15 @@ top-final-image: $(TOP_PD)/top_final.png
 
 top_pd_env = KIT_TECH_LEF='$(KIT_TECH_LEF)' KIT_CELL_LEFS='$(KIT_CELL_LEFS)' \
   KIT_LIBS_SS='$(KIT_LIBS_SS)' KIT_TRACKS='$(KIT_DIR)/openRoad/make_tracks.tcl' \
-  KIT_RC='$(KIT_DIR)/setRC.tcl' TOP_NETLIST='$(TOP_PD_NETLIST)' TOP_SDC='$(TOP_PD_SDC)' \
+  KIT_RC='$(TOP_PD_RC)' TOP_NETLIST='$(TOP_PD_NETLIST)' TOP_SDC='$(TOP_PD_SDC)' \
   TOP_LANE_LEF='$(TOP_PD_LANE_LEF)' TOP_LANE_LIB='$(TOP_PD_LANE_LIB)' \
   TOP_BUILD='$(TOP_PD)' TOP_THREADS='$(TOP_PD_THREADS)' \
-  KIT_LIBS_FF='$(KIT_LIBS_FF)' KIT_RCX='$(KIT_DIR)/rcx_patterns.rules' TOP_DONT_USE='$(TOP_DONT_USE)' \
-  TOP_LANE_LIB_FF='$(TOP_PD_LANE_LIB_FF)' TOP_SHIFT_SDC='$(TOP_PD_SHIFT_SDC)'
+  KIT_LIBS_FF='$(KIT_LIBS_FF)' KIT_RCX='$(TOP_PD_RCX)' TOP_DONT_USE='$(TOP_DONT_USE)' \
+  TOP_LANE_LIB_FF='$(TOP_PD_LANE_LIB_FF)' TOP_SHIFT_SDC='$(TOP_PD_SHIFT_SDC)' \
+  TOP_GRADE_SETTINGS='$(TOP_PD_GRADE_SETTINGS)'
 
 top_pd_common = $(TOP_PD_FLOW)/settings.tcl $(TOP_PD_FLOW)/views.tcl $(TOP_PD_FLOW)/top.mk \
-  $(TOP_PD_LANE_LEF)
+  $(TOP_PD_LANE_LEF) $(TOP_PD_GRADE_SETTINGS)
 
 # one stage of the layout, $(1) its name
 define top_pd_stage
