@@ -1,4 +1,4 @@
-set options [dict merge {dont_use {} blackbox {} resets {} clock_gate {} threads 4 effort medium derate 0.05} $argv]
+set options [dict merge {dont_use {} blackbox {} resets {} clock_gate {} threads 4 effort medium goal balanced derate 0.05} $argv]
 foreach key [dict keys $options] {
     set $key [dict get $options $key]
 }
@@ -60,7 +60,7 @@ if {[llength $clock_gate]} {
 # synthesis alone, leaves the layout some margin on register paths.
 set_layout_estimate -figures [list leak_price 0.2 derate $derate]
 file delete -force $out/stages
-synthesize -effort $effort -stages $out/stages
+synthesize -effort $effort -goal $goal -stages $out/stages
 
 # results
 write_netlist $out/$top.v

@@ -16,7 +16,7 @@ define synthesize
 	mkdir -p $(2)
 	$(GATESYN) tools/synth.tcl top $(1) out $(2) sdc $(3) threads $(TOOL_THREADS) \
 	    libs "$(SYNTH_LIBS)" macros "$(SYNTH_MACRO_LIBS)" dont_use "$(7)" \
-	    clock_gate "$(SYNTH_CLOCK_GATE)" effort $(SYNTH_EFFORT) derate $(SYNTH_DERATE) \
+	    clock_gate "$(SYNTH_CLOCK_GATE)" effort $(SYNTH_EFFORT) goal $(SYNTH_GOAL) derate $(SYNTH_DERATE) \
 	    blackbox "$(5)" resets "$(6)" rtl "$(4)" 2>&1 | tee $(2)/$(1).log
 endef
 
