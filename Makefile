@@ -42,9 +42,10 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF*
 # Enabled register banks of 16 bits or more get this gate in place of their
 # hold multiplexers. It saves about a quarter of the lane's cells.
 SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
-# effort and the extra late derate of synthesis alone, which leaves the
-# layout some margin on register paths
+# effort, goal and the extra late derate of synthesis alone, which leaves
+# the layout some margin on register paths
 SYNTH_EFFORT ?= medium
+SYNTH_GOAL ?= balanced
 SYNTH_DERATE ?= 0.05
 
 LANE_DONT_USE = $(SYNTH_DONT_USE) DFFASRHQNx1_*
@@ -64,7 +65,7 @@ synth-lane: $(LANE_SYNTH)/prm_lane.v
 
 LANE_SYNTH_INPUTS = designs/prm_lane.json $(LANE_RTL) $(LANE_SDC) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) \
                     $(SYNTH_TOOL_FILES) flow/kit.mk scripts/vt_share.tcl
-LANE_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(LANE_DONT_USE) $(SYNTH_CLOCK_GATE) $(SLVT_LIMIT) $(SYNTH_EFFORT) $(SYNTH_DERATE)
+LANE_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(LANE_DONT_USE) $(SYNTH_CLOCK_GATE) $(SLVT_LIMIT) $(SYNTH_EFFORT) $(SYNTH_GOAL) $(SYNTH_DERATE)
 
 $(LANE_SYNTH)/prm_lane.inputs: FORCE
 	$(call stamp,$(LANE_SYNTH_INPUTS),$(LANE_SYNTH_WORDS))
@@ -96,7 +97,7 @@ synth-top: $(TOP_SYNTH)/prm_top.v
 
 TOP_SYNTH_INPUTS = designs/prm_top.json $(TOP_RTL) $(TOP_SDC) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) \
                    $(SYNTH_TOOL_FILES) flow/kit.mk scripts/vt_share.tcl
-TOP_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(TOP_DONT_USE) $(SYNTH_CLOCK_GATE) $(SLVT_LIMIT) $(TOP_ASYNC_SCOPE) $(SYNTH_EFFORT) $(SYNTH_DERATE)
+TOP_SYNTH_WORDS = $(SYNTH_TOOL_VERSION) $(TOP_DONT_USE) $(SYNTH_CLOCK_GATE) $(SLVT_LIMIT) $(TOP_ASYNC_SCOPE) $(SYNTH_EFFORT) $(SYNTH_GOAL) $(SYNTH_DERATE)
 
 $(TOP_SYNTH)/prm_top.inputs: FORCE
 	$(call stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_WORDS))

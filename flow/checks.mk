@@ -483,3 +483,17 @@ report-path-classes-lane: scripts/path_classes.tcl
 
 report-path-classes-top: scripts/path_classes.tcl
 	$(call path_classes,top,$(TOP_PD),$(TOP_PD_SDC),$(TOP_PD_LANE_LIB))
+
+# hold buffers of the routed top by the path that each one pads, and how
+# many of them the repair on extracted wires added after the route
+.PHONY: report-hold-buffers
+
+HOLD_TOP_DB ?= build/top/final.odb
+HOLD_BASE_DB ?= $(dir $(HOLD_TOP_DB))route.odb
+HOLD_OUT ?= $(CHECKS)/hold_buffers.txt
+
+report-hold-buffers: scripts/hold_buffers.tcl
+	mkdir -p $(dir $(HOLD_OUT))
+	HOLD_TOP_DB=$(HOLD_TOP_DB) HOLD_BASE_DB=$(HOLD_BASE_DB) $(PNR) -exit scripts/hold_buffers.tcl 2>&1 \
+	    | tee $(basename $(HOLD_OUT)).log | grep '^hold ' | tee $(HOLD_OUT)
+	grep -q '^hold buffers: done' $(basename $(HOLD_OUT)).log
