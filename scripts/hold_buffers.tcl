@@ -246,6 +246,7 @@ set added {}
 set endpoints_of {}
 set masters {}
 set scan_count 0
+set scan_inputs {}
 set ambiguous {}
 set unclassified {}
 foreach inst [$block getInsts] {
@@ -281,6 +282,9 @@ foreach inst [$block getInsts] {
   if {$class eq "input ports" && [regexp {^scan_(in|en)} [lindex $start 2]]} {
     incr scan_count
   }
+  if {[regexp {/SI$} [lindex $end 2]]} {
+    dict incr scan_inputs $class
+  }
   if {[llength [cone_classes $starts $ends]] > 1} {
     dict incr ambiguous $class
   }
@@ -308,6 +312,7 @@ foreach class $order {
   if {$class eq "input ports"} {
     puts "hold buffers input ports from scan_in and scan_en $scan_count"
   }
+  puts "hold buffers $class into scan inputs [count $scan_inputs $class]"
 }
 puts "hold buffers unclassified [llength $unclassified]"
 puts "hold buffers total [expr {[total $classes] + [llength $unclassified]}]"

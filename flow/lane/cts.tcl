@@ -28,6 +28,14 @@ clock_tree_synthesis \
   -sink_clustering_size $lane_clock_cluster_size \
   -sink_clustering_max_diameter $lane_clock_cluster_diameter
 
+# scan chains in tree order
+if {$lane_scan_reorder} {
+  source [file join [file dirname [info script]] .. scan_order.tcl]
+  reorder_scan_chains [lmap chain [lsearch -all [lrepeat $lane_scan_chains x] x] {
+    list "$lane_scan_in\[$chain\]" "$lane_scan_out\[$chain\]" $lane_clock_port
+  }]
+}
+
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival $lane_clock_port SS]

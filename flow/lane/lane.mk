@@ -72,7 +72,7 @@ $(LANE_PD)/place.odb $(LANE_PD)/place.def &: $(LANE_PD)/place.inputs
 
 # clock tree, repair at both corners
 $(LANE_PD)/cts.inputs: $(LANE_PD)/place.odb FORCE
-	$(call stamp,$(LANE_SCRIPTS) flow/lane/cts.tcl $(LANE_KIT_FILES) $(LANE_FAST_LIBS) \
+	$(call stamp,$(LANE_SCRIPTS) flow/lane/cts.tcl flow/scan_order.tcl $(LANE_KIT_FILES) $(LANE_FAST_LIBS) \
 	    $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) $<,$(LANE_WORDS))
 
 $(LANE_PD)/cts.odb: $(LANE_PD)/cts.inputs

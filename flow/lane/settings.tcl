@@ -41,6 +41,9 @@ set lane_scan_chains 8
 set lane_scan_enable scan_en
 set lane_scan_in scan_in
 set lane_scan_out scan_out
+# Chains keep the order of the first placement unless they are put in the
+# order of the tree once it is built.
+set lane_scan_reorder 0
 
 # power grid
 set lane_rail_width 0.018

@@ -71,7 +71,20 @@ puts [format "cts: trunk of %d repeaters from x %.1f to %.1f um at y %.1f um, tr
   [llength $trunk] $first_x $center_x $center_y [$net getName]]
 
 # clock tree
-clock_tree_synthesis -max_sink_slew $top_clock_max_sink_slew
+clock_tree_synthesis -max_sink_slew $top_clock_max_sink_slew {*}$top_clock_tree_options
+
+# scan chains in tree order
+if {$top_scan_reorder} {
+  source [file join [file dirname [info script]] .. scan_order.tcl]
+  set chains {}
+  set index 0
+  foreach clock $top_scan_clocks {
+    set bit [expr {$top_scan_first_bit + $index}]
+    lappend chains [list "$top_scan_in\[$bit\]" "$top_scan_out\[$bit\]" $clock]
+    incr index
+  }
+  reorder_scan_chains $chains
+}
 
 # constraints with the built tree
 # The port budgets refer to the mean register arrival, which only a built
@@ -106,7 +119,10 @@ detailed_placement
 # repair
 repair_electrical
 repair_timing -setup -setup_margin $top_setup_margin
-repair_timing -hold -hold_margin $top_hold_margin
+if {$top_cts_hold_repair} {
+  hold_margin_at_lanes $top_hold_margin $top_lane_hold_margin
+  repair_timing -hold -hold_margin $top_hold_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -26,6 +26,7 @@ if {$setup_slack < $top_setup_margin || $hold_slack < $top_eco_hold_margin} {
 proc endpoints_below {slack} {
   llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack]
 }
+hold_margin_at_lanes $top_eco_hold_margin $top_lane_eco_hold_margin
 set below [endpoints_below $top_recover_margin]
 repair_timing -recover_power $top_recover_power -setup_margin $top_recover_margin
 puts "eco: $below endpoints below [format %.0f $top_recover_margin] ps before the recovery, [endpoints_below $top_recover_margin] after"

@@ -79,6 +79,9 @@ set top_scan_in scan_in
 set top_scan_out scan_out
 set top_scan_first_bit 48
 set top_scan_clocks {core_clk core_clk core_clk apb_clk}
+# Chains keep the order of the first placement unless they are put in the
+# order of the tree once it is built.
+set top_scan_reorder 0
 set top_scan_enable_fanout 16
 
 # spare cells
@@ -137,10 +140,12 @@ set top_clock_rc_layer M5
 set top_clock_trunk_cell BUFx16f_ASAP7_75t_R
 set top_clock_trunk_step 115
 set top_clock_max_sink_slew 60
+set top_clock_tree_options {}
 # Hold is repaired with 20 ps in hand and kept at 15 ps after extraction,
 # so that the flat reading with the lanes' netlists, a few ps off the
 # hierarchical one, still passes at the ports and between registers.
 set top_hold_margin 20
+set top_cts_hold_repair 1
 # Sign-off extracts up to 7% more slew on long scan enable nets than the
 # router's estimate, so repairs keep 15% of each limit in hand.
 set top_slew_margin 15
@@ -151,6 +156,22 @@ set top_lane_enable_cell BUFx16f_ASAP7_75t_R
 
 # eco
 set top_eco_hold_margin 15
+
+# hold margins at the lanes
+# Flat timing with the lanes' netlists reads a path across a lane pin a few
+# ps away from the lanes' timing views, while the top's own paths read the
+# same in both. Hold repair gives the lanes' clock pins the difference of
+# the two margins as extra hold uncertainty, over the constraints' 8 ps.
+set top_hold_uncertainty 8
+set top_lane_hold_margin 20
+set top_lane_eco_hold_margin 15
+proc hold_margin_at_lanes {margin lane_margin} {
+  set extra [expr {$lane_margin - $margin}]
+  if {$extra > 0} {
+    set_clock_uncertainty -hold [expr {$::top_hold_uncertainty + $extra}] [get_pins u_lane_*/$::top_clock_port]
+    puts [format "hold margin %.0f ps, %.0f ps at the lanes' clock pins" $margin $lane_margin]
+  }
+}
 
 # power recovery after the route
 # Paths give the slack that they have over 120 ps to a higher threshold

@@ -85,7 +85,7 @@ top_pd_lane_views = $(TOP_PD_LANE_LIB) $(TOP_PD_LANE_LIB_FF)
 top_pd_timing = $(TOP_PD_FLOW)/scenes.tcl $(TOP_PD_SDC) $(TOP_PD_SHIFT_SDC) $(top_pd_lane_views)
 
 $(TOP_PD)/cts.inputs: $(TOP_PD)/place.odb FORCE | $(top_pd_lane_views)
-	$(call stamp,$(top_pd_common) $(top_pd_timing) $(TOP_PD_FLOW)/cts.tcl $<,$(top_pd_env) $(PNR))
+	$(call stamp,$(top_pd_common) $(top_pd_timing) $(TOP_PD_FLOW)/cts.tcl flow/scan_order.tcl $<,$(top_pd_env) $(PNR))
 
 $(TOP_PD)/cts.odb: $(TOP_PD)/cts.inputs
 	$(call top_pd_stage,cts)
