@@ -238,11 +238,12 @@ check-vt-final-eco:
 
 SCAN_ENABLE_LANE_DIR ?= build/lane
 SCAN_ENABLE_TOP_DIR ?= build/top
+SCAN_ENABLE_SDC_DIR ?= constraints
 
 # $(1) level, $(2) folder, $(3) corner, $(4) extra libraries
 define scan_enable_report
 	SE_LEVEL=$(1) SE_CORNER=$(3) SE_CLOCK=core_clk SE_DB=$(2)/final.odb SE_SPEF=$(2)/final.spef \
-	    SE_SDC=constraints/prm_$(1)_shift.sdc SE_LIBS="$(KIT_LIBS_$(3)) $(KIT_SRAM_LIBS) $(4)" \
+	    SE_SDC=$(SCAN_ENABLE_SDC_DIR)/prm_$(1)_shift.sdc SE_LIBS="$(KIT_LIBS_$(3)) $(KIT_SRAM_LIBS) $(4)" \
 	    $(PNR) -threads 4 -exit scripts/scan_enable.tcl 2>&1 | grep '^scan_en ' | tee -a $(CHECKS)/scan_enable.txt
 endef
 

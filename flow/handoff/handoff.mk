@@ -1,10 +1,10 @@
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_THREADS = 4
 HANDOFF_CORNERS = $(KIT_CORNERS)
 HANDOFF_MODES = func shift
 HANDOFF_LEVELS = lane top
-HANDOFF_DESIGNS = base eco metal
+HANDOFF_DESIGNS = base eco metal fast
 
 # databases of each design
 HANDOFF_base_lane = build/lane
@@ -16,13 +16,21 @@ HANDOFF_eco_hint = the kit-update ECO builds it
 HANDOFF_metal_lane = build/lane
 HANDOFF_metal_top ?= build/metal/top
 HANDOFF_metal_hint = make metal-top metal-gds builds it
+HANDOFF_fast_lane = build/fast/lane
+HANDOFF_fast_top = build/fast/top
+HANDOFF_fast_hint = make fast-lane fast-top-gds builds it
+
+# constraints of each design
+$(foreach design,base eco metal,$(eval HANDOFF_$(design)_constraints = constraints))
+HANDOFF_fast_constraints = constraints/fast
 
 # libraries of each design and corner
 # The ECO reads the updated kit where its make include defines it.
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval HANDOFF_base_libs_$(corner) = $(KIT_LIBS_$(corner)))\
   $(eval HANDOFF_metal_libs_$(corner) = $(KIT_LIBS_$(corner)))\
-  $(eval HANDOFF_eco_libs_$(corner) ?= $(or $(KIT_UPDATE_LIBS_$(corner)),$(KIT_LIBS_$(corner)))))
+  $(eval HANDOFF_eco_libs_$(corner) ?= $(or $(KIT_UPDATE_LIBS_$(corner)),$(KIT_LIBS_$(corner))))\
+  $(eval HANDOFF_fast_libs_$(corner) = $(KIT_UPDATE_LIBS_$(corner))))
 
 # $(1) design, $(2) level, $(3) corner
 handoff_libs = $(HANDOFF_$(1)_libs_$(3)) \
@@ -55,13 +63,13 @@ HANDOFF_SDC_$(1) += $(HANDOFF)/$(1)/sdc/prm_$(2)_$(3).sdc
 
 $(HANDOFF_LOGS)/$(1)/sdc/prm_$(2)_$(3).inputs: FORCE
 	$$(call handoff_present,$$(call handoff_session_files,$(1),$(2)),$(1))
-	$$(call stamp,$$(call handoff_session_files,$(1),$(2)) constraints/prm_$(2)_$(3).sdc /opt/signoff/sdc.tcl \
+	$$(call stamp,$$(call handoff_session_files,$(1),$(2)) $(HANDOFF_$(1)_constraints)/prm_$(2)_$(3).sdc /opt/signoff/sdc.tcl \
 	    $(handoff_scripts) flow/handoff/sdc.tcl flow/handoff/sdc_check.tcl,$$(handoff_stamp_words))
 
 $(HANDOFF)/$(1)/sdc/prm_$(2)_$(3).sdc: $(HANDOFF_LOGS)/$(1)/sdc/prm_$(2)_$(3).inputs
 	$$(if $$(PNR),,$$(error PNR names no place-and-route command))
 	mkdir -p $$(@D)
-	$$(call handoff_session,$(1),$(2)) HANDOFF_SDC=constraints/prm_$(2)_$(3).sdc HANDOFF_OUT=$$@ \
+	$$(call handoff_session,$(1),$(2)) HANDOFF_SDC=$(HANDOFF_$(1)_constraints)/prm_$(2)_$(3).sdc HANDOFF_OUT=$$@ \
 	    HANDOFF_SLACK=$(HANDOFF_LOGS)/$(1)/sdc/prm_$(2)_$(3).slack \
 	    $$(PNR) -threads $(HANDOFF_THREADS) -exit flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)/sdc/prm_$(2)_$(3).log
 	$$(call handoff_session,$(1),$(2)) HANDOFF_OUT=$$@ \
@@ -178,9 +186,10 @@ endef
 
 $(foreach design,$(HANDOFF_DESIGNS),$(eval $(call handoff_manifest_rules,$(design))))
 
-.PHONY: handoff handoff-base handoff-eco handoff-metal
+.PHONY: handoff handoff-base handoff-eco handoff-metal handoff-fast
 
-handoff: handoff-base handoff-eco handoff-metal
+handoff: handoff-base handoff-eco handoff-metal handoff-fast
 handoff-base: $(HANDOFF)/base/MANIFEST.txt
 handoff-eco: $(HANDOFF)/eco/MANIFEST.txt
 handoff-metal: $(HANDOFF)/metal/MANIFEST.txt
+handoff-fast: $(HANDOFF)/fast/MANIFEST.txt
