@@ -187,7 +187,8 @@ ci-early: lane-place synth-top
 # Both levels from the RTL to GDS, the sign-off command on each, lane first,
 # then the project's own checks. -k lets every check run and report.
 signoff:
-	$(MAKE) -k signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-metal signoff-checks
+	$(MAKE) -k signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-metal signoff-checks \
+	    signoff-lane-fast signoff-top-fast signoff-checks-fast
 
 SIGNOFF_RECORD ?= --record
 
@@ -214,7 +215,21 @@ signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane che
                 check-scan-top-metal check-reset-x-metal check-flat-metal check-vt-final-metal report-clock-arrival \
                 test-gate-enables test-gate-enables-fails report-power
 
-# the 1.20 GHz grade's own make
+# the 1.20 GHz grade, built in a make of its own on the updated kit
+.PHONY: signoff-lane-fast signoff-top-fast signoff-checks-fast
+
+signoff-lane-fast: kit-update
+	$(MAKE) GRADE=fast lane lane-check
+	$(SIGNOFF) run signoff/prm_lane.fast.toml $(SIGNOFF_RECORD)
+
+signoff-top-fast: kit-update
+	$(MAKE) GRADE=fast top-gds top-check
+	$(SIGNOFF) run signoff/prm_top.fast.toml $(SIGNOFF_RECORD)
+
+signoff-checks-fast: kit-update
+	$(MAKE) -k GRADE=fast check-scan-lane check-scan-top check-reset-x check-util-lane check-flat check-vt-final \
+	    check-withdrawn-fast report-scan-enable report-hold-buffers report-power
+
 fast-%: kit-update
 	$(MAKE) GRADE=fast $*
 

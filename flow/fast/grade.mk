@@ -68,3 +68,14 @@ HOLD_TOP_DB = $(TOP_PD)/final.odb
 # The derived kit is made before the grade's own make starts, and every
 # stage hashes it.
 $(LANE_SYNTH)/prm_lane.inputs $(TOP_SYNTH)/prm_top.inputs: $(KIT_UPDATE_FILES)
+
+# no withdrawn cell in any netlist of the grade, synthesized or routed
+.PHONY: check-withdrawn-fast
+
+FAST_NETLISTS = $(LANE_SYNTH)/prm_lane.v $(TOP_SYNTH)/prm_top.v $(FLAT_LANE_OUT)/layout/final.v \
+                $(FLAT_TOP_OUT)/layout/final.v
+
+check-withdrawn-fast: scripts/check_withdrawn.tcl
+	mkdir -p $(CHECKS)
+	$(TCLSH) scripts/check_withdrawn.tcl -withdrawn '$(KIT_UPDATE_WITHDRAWN)' $(FAST_NETLISTS) \
+	    | tee $(CHECKS)/withdrawn.log
