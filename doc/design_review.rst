@@ -548,3 +548,125 @@ The cases that the review was asked to take held as follows.
      - The longest macro gate enable costs about 430 ps with the update,
        within about 770 ps.
      - sign-off of the kit-update ECO
+
+Speed grade
+-----------
+
+The plan of the 1.20 GHz grade (specification, section Speed grades) was
+reviewed by working cases through the requirements, the specification and
+the interface document alone. The review found no fault that changes the
+function. Its findings are below, with the cases it was asked to take, and
+the specification carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - none, grid read
+     - From the farthest bank, 833 - 30 - 240 - 13 ps leaves 550 ps, less
+       up to 22 ps of OCV on the 221 ps of the lane's clock that the north
+       gate and the output register do not share, and 451 ps for 250 um of
+       wire with the heavier kit and its derate. 76 ps remain for the
+       6:1 select, two gate levels at SS.
+     - The budget names the clock OCV.
+     - sign-off setup at SS of the fast lane, and the class grid read in
+       the speed grade record
+   * - G2
+     - medium, margin
+     - The plan put a gate's clock 20 to 50 ps ahead of its registers, but
+       the gate's own delay counts as well, 70 to 100 ps at SS. The gates
+       that synthesis inserts take a register's load condition, which is
+       logic. A condition settling 700 ps after the edge meets a D pin
+       with +90 ps but misses such a gate by about 10 ps.
+     - The plan gives 70 to 100 ps and says that inserted gates take load
+       conditions. Sign-off times every enable as a gating check.
+     - sign-off slack at SS of both fast designs, and the class gate
+       enables after routing in the speed grade record
+   * - G3
+     - none, top-to-lane hold
+     - With the lane pin advanced by its SS insertion delay (221.3 ps),
+       the lanes lag the top's mean by 221.3 x (0.662 - 0.588) = 16 ps at
+       FF, 20 to 32 ps as measured. Hold then needs about 77 ps of data
+       path at FF, against about 88 ps for a registered hop, and the
+       shortest paths fit their pads.
+     - The plan says that the tree takes the insertion delay at SS.
+     - flat timing at FF, the class top to lane of the hold buffers
+   * - G4
+     - low, wrong figure
+     - The rule that gives an external delay no credit for the shared
+       clock path holds for setup too, so the input has about 315 ps and
+       not 378 ps from the pin to the skid, after 10% of the tree. Hold at
+       FF with a minimum of 0 needs about 41 ps over the data path.
+     - The plan gives 315 ps and derives the hold pad.
+     - sign-off port setup and hold of ``s_axis_*`` and
+       ``mN_axis_tready``, the class input ports of the hold buffers
+   * - G5
+     - none, crossings
+     - The crossing keeps one core period, now 833 ps, and the copy comes
+       two periods after the first edge that can catch the request. 64
+       periods of ``core_rst_n`` are 53.3 ns against the 50 ns needed.
+     - none
+     - bench at 833 ps (resets run)
+   * - G6
+     - low, undefined
+     - The plan's walk of the tree did not say how it passes a clock gate,
+       the chain check in CI runs before the new order, and a first stage
+       of a synchronizer could drive the next flop's scan input.
+     - The walk passes every gate and buffer to the registers behind it.
+       The scan shift test runs on the routed netlists of both levels.
+       Each chain keeps its last flop, so no chain ends on a first stage,
+       and a first stage drives a scan input as in the base grade.
+     - scan shift through every chain of the routed fast lane and top,
+       sign-off crossings
+   * - G7
+     - medium, no budget
+     - The plan gave no power budget. If the per-macro figures scaled with
+       the clock, the lane would reach 29.4 mW against 28.3 mW.
+     - The planned macro figures (15.8 mW a lane) stay fixed, and the
+       rest scales with the clock. The plan gives the budget.
+     - sign-off power goals of both fast designs
+   * - G8
+     - medium, margin
+     - A metal-only change at the farthest point of a lane costs about
+       129 ps on the heavier wires, above the 120 ps that the recovery
+       keeps in hand, and more where an xp cell drives the net.
+     - The recovery keeps 120 ps and changed no cell of the fast lane at
+       833 ps. A metal-only change of the fast grade is listed as open.
+     - the count of endpoints below 120 ps in the lane's stage log
+   * - G9
+     - medium, risk
+     - Hold repaired only on extracted wires puts every buffer in after
+       routing, in a strip whose wires are scarce, and the router may move
+       clock wires after the repair aimed at port skew.
+     - The stage fails unless its detailed route is clean, and sign-off
+       times skew and slew after the last repair.
+     - the ECO stage's route report, sign-off clocks and slack of the fast
+       top
+   * - G10
+     - medium, no budget
+     - The ECO lane was at 52.96% on the same cells, and the fast lane adds
+       hold padding at a shorter period, with 26 um2 left below 53%.
+     - The lane of the fast grade may use the kit's xp sizes, which give
+       52.27% on the routed lane.
+     - utilization of the routed fast lane (``make GRADE=fast
+       check-util-lane``)
+   * - G11
+     - low, undecided
+     - ``s_axis_tready`` and every ``mN_axis_tvalid`` are gated by the
+       core reset synchronizer's output, which may lie far from the pins
+       of lane 5.
+     - none in the plan
+     - sign-off output setup at SS of the fast top
+   * - G12
+     - low, undefined
+     - The interface gave ``core_clk`` at 943 ps only, and the plan did
+       not list the hold corners or the checks run on each grade.
+     - The interface gives both periods. Hold is checked at SS, TT and FF
+       by sign-off in both modes, and the plan lists the checks.
+     - sign-off of both fast configurations

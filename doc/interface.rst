@@ -19,7 +19,8 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - core clock, 943 ps in functional mode, 10 ns in scan shift
+     - core clock in functional mode, 943 ps in the base grade and 833 ps in
+       the fast grade, and 10 ns in scan shift
    * - ``apb_clk``
      - in
      - APB clock, 10 ns, asynchronous to ``core_clk``
@@ -52,7 +53,8 @@ Each reset must be held low for its minimum length:
        that the core side of the handshake sees the request fall
 
 A reset shorter than this leaves the state undefined until the next reset
-of that length.
+of that length. At 833 ps, 64 ``core_clk`` periods are 53.3 ns, so the same
+count holds in both grades.
 
 Layer symbol input
 ------------------

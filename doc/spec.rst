@@ -1425,3 +1425,204 @@ of the base design at every corner and mode, with these of its own:
   and the slack before and after at each corner and mode. The router may
   move wires of neighbouring nets and of the clock tree, so every mode is
   timed again, the clock arrivals at the lanes included.
+
+Speed grades
+------------
+
+The block is built in two speed grades from one RTL, in the same outlines,
+pins, macro placement, floorplan and power grid, so that either grade takes
+the same place in the SoC floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - Kit
+     - Build
+     - Sign-off configurations
+   * - base
+     - 943 ps (1.06 GHz)
+     - installed, then the kit-update ECO
+     - ``make``
+     - ``prm_lane.toml``, ``prm_top.toml`` (base, eco, metal)
+   * - fast
+     - 833 ps (1.20 GHz)
+     - updated, from synthesis on
+     - ``make GRADE=fast``, or the targets ``fast-NAME``
+     - ``prm_lane.fast.toml``, ``prm_top.fast.toml``
+
+The fast grade is built on the updated kit as the build derives it (section
+Kit-update ECO), so no withdrawn cell is ever available to it and it needs
+no ECO of its own. Scan shift and ``apb_clk`` stay at 100 MHz, and the
+uncertainties stay at 30 ps for setup and 8 ps for hold.
+
+Grade selection
+~~~~~~~~~~~~~~~
+
+The grade is chosen by the build alone. The RTL is the same for both
+grades, with no define and no parameter, because the trial at 833 ps on the
+RTL of the base grade found no class of path that misses at placement or
+after routing (the speed grade record, section Trial). The RTL of the base
+grade therefore does not change, no stage is added, and read latency and
+throughput are those given under Throughput and latency. What differs is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - base
+     - fast
+   * - constraints
+     - ``constraints/``
+     - ``constraints/fast/``, every bound that follows the period derived
+       from it
+   * - lane port budget outside the lane
+     - 480 ps
+     - 422 ps
+   * - crossing and reset bounds
+     - 943 ps
+     - 833 ps
+   * - cells
+     - no xp or x1p sizes
+     - the lane may use xp sizes, but no delay cells (HB) or x1p sizes, and
+       the top keeps the base's cells (section Lane area below)
+   * - scan chain order
+     - by location after the first placement
+     - by location, then in the order of the clock tree once it is built
+   * - top hold repair
+     - after the tree (20 ps) and on extracted wires (15 ps)
+     - on extracted wires only, 5 ps on the top's own paths and 15 ps on
+       paths across a lane pin
+
+Lane area
+~~~~~~~~~
+
+The lane keeps its outline and is held at 52% within one point. Without the
+withdrawn adder cells, synthesis at the base grade's sizes gave 13,028 um2
+at 943 ps and 13,090 um2 at 833 ps, against 12,581 um2 in release 1.2, and
+the routed lane came to 54.42%. The kit's xp sizes bring the synthesized
+area back to 12,579 um2 and the routed lane to 52.27%. Delay cells stay
+barred, because hold repair would put them in place of the port buffers,
+which the lane's finish stage requires to be buffers. The top has room, and
+its port paths into the pin FIFOs need the drive of the base's cells.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+Lane ports. As under Lane ports, the period less 30 ps of uncertainty and
+5% (41.7 ps) between the two levels' clock means is split evenly, 381 ps a
+level, so the lane's input and output delays are 833 - 30 - 381 = 422 ps
+from the mean arrival of its registers, with 0 ps minimum. Its scan inputs
+keep -100 ps minimum and 300 ps maximum in functional mode.
+
+Top ports. The port budgets stay in absolute time: 425 ps input delay on the
+layer symbols and 380 ps output delay on the grid streams, both from the
+clock arrival at the reference register (section Port timing reference).
+The timer gives an external delay no credit for the clock path that the
+reference register shares with the port register, so the OCV of both whole
+clock paths counts, 5% late and 5% early of about 600 ps at SS and 350 ps
+at FF. An input path then has 833 - 425 - 30 - 60 = about 315 ps from the
+pin to the input skid at SS, and an output path about 360 ps from its
+register to the pin. Both units sit at the pins, so their own paths take
+well under 100 ps. With the minimum delays of 0, hold at FF needs about
+35 ps for the OCV and 8 ps of uncertainty over the data path, together with
+the port register's own offset from the reference, so port paths are padded
+for hold, on extracted wires.
+
+Grid read. The farthest bank's read data crosses up to about 250 um of the
+channel to the lane's output register (section Floorplan, Lane). The macro's
+clock-to-output is 218 ps in its typical view and 240 ps with the 10%
+derate, so the bank select and the wire have 833 - 30 - 240, less the
+register's setup, about 550 ps, and up to 22 ps less for the OCV on the
+part of the lane's clock (221 ps at SS) that the north gate and the output
+register do not share. The wire takes about 450 ps of that on the heavier
+kit, which leaves two gate levels for the 6:1 select. No stage is added on
+this path.
+
+Read latency and throughput. A grid read reaches the pins in four cycles
+without contention and five at most, against the bound of six.
+``bench_symbol_cycles`` is a count of cycles, and 3780 cycles are 3.15 us
+at 833 ps against the 5 us of the slot.
+
+Crossings and resets. The crossings keep one core period, now 833 ps, with
+the hold check void (section Corners and OCV). The APB side's timing is
+unchanged, and the handshake takes the same number of core cycles, so its
+latency in time shrinks. The minimum ``core_rst_n`` of 64 periods is
+53.3 ns at 833 ps, still above the 50 ns that the crossing needs.
+
+Clock-gate enables. A clock gate's enable must settle before the gate's own
+clock edge, which comes earlier than the registers behind the gate by the
+gate itself and the subtree below it, about 70 to 100 ps at SS. An RTL
+gate's enable is a valid register of the same tree. A gate that synthesis
+inserts takes a register's load condition, which is logic, so such an
+enable has the period less those 70 to 100 ps, the uncertainty and the
+gate's setup, and sign-off times every enable as a gating check.
+
+Power. The planned figures of the macros (15.8 mW a lane, section Power)
+stay as they are, and the rest of the power scales with the clock. At the
+release 1.2 lane's 9.2 mW outside them, that gives about 26.2 mW a lane and
+about 168 mW for the top, against the bounds of 28.3 and 181.0 mW, which
+are release 1.2's figures scaled by 1200/1060.
+
+Hold at FF. The heavier wires of the updated kit add delay to data and
+clock wires alike. Hold between registers depends on the part of the clock
+paths that is not shared, and the OCV on it, so it grows with the depth of
+the tree below the point where two registers' clocks part.
+
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the west end of the strip, a trunk of repeaters takes
+it to the middle, and the tree builder balances the strip's registers and
+the six lane pins from there. The top delivers each lane's clock pin early
+by the lane's insertion delay from its timing view, so that the lane's
+registers meet the mean arrival of the top's own registers.
+
+The tree builder takes the lanes' insertion delay from their SS views, so
+the lanes' registers meet the top's mean at SS. In the trial at 833 ps the
+top's mean register arrival was 603.3 ps at SS and 354.5 ps at FF, on a
+tree of up to 14 levels. The lanes' registers were within 9 ps of that mean
+at SS, but 20 to 32 ps behind it at FF, since the lane's own tree shrinks
+less from SS to FF (221.3 to 146.4 ps, to 66%) than the top's (to 59%).
+Paths from the top into a lane therefore need about 77 ps of data path for
+hold at FF, which a registered hop of about 88 ps at FF mostly has.
+
+The OCV on every register path, and on port paths the OCV of the whole
+tree, grows with the insertion delay. The fast top's tree aims at no more
+than the depth that its floorplan sets: the trunk from the west pin to the
+middle of the strip (about 230 ps at SS) and a balanced tree over the
+317 um either side, about 600 ps at SS in all, close to release 1.2's
+555.7 ps. The port budgets above take the OCV of that depth. A shorter tree
+would need a tree of fixed branches built by hand from the middle of the
+strip, which the tree builder's own clusters and sizes did not give (the
+speed grade record, section Clock arrival and insertion delay).
+
+Scan chains in tree order
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the fast grade the chains of both levels are put in the order of the
+clock tree right after the tree is built. Each chain keeps its flops, its
+first flop, its last flop and its ports. Its other flops are taken in the
+order in which a walk of the tree from its root meets them, branches from
+west to east and the flops of one leaf from the nearest on, so that
+consecutive flops mostly share their leaf net and their shift paths share
+all but the last wire of their clock path. The walk passes every buffer,
+inverter and clock gate to the registers behind it. Each chain keeps its
+last flop, so no chain ends on the first stage of a synchronizer. In the
+trial, shift paths
+between flops on different branches took 4,864 of the top's 7,903 hold
+buffers. The chains still shift every flop, which the scan shift test
+checks on the routed netlists of both levels.
+
+Checks of each grade
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off checks each fast design with its own configuration: setup at SS
+and hold at SS, TT and FF in both modes, and every other check of the base.
+The project's own checks run on the routed fast designs as on the base
+(``make signoff-checks-fast``): scan shift through every chain of both
+levels, the four-state reset, lane utilization, flat timing of the top with
+its six fast lanes, the SLVT share, and no withdrawn cell in any netlist of
+the grade.

@@ -1,0 +1,367 @@
+Speed grade 1.20 GHz
+====================
+
+The fast grade closes both levels at 833 ps on the updated kit from
+synthesis on (specification, section Speed grades). It is built by
+``make GRADE=fast`` in ``build/fast``. Every run below was made on this
+machine with four threads a stage, from the commits named with it.
+
+Trial at 833 ps
+---------------
+
+Run fast-trial-1 synthesized the RTL of release 1.2 at 833 ps on the updated
+kit, with the cells, scan, clock gates, OCV and uncertainty of the base
+grade, and took it through the lane's stages on the lane floorplan. The top
+was synthesized the same way and placed over the views of that routed lane.
+The figures are worst setup slack at SS per class of path and the count of
+endpoints below zero, from ``make GRADE=fast report-path-classes-lane`` and
+``report-path-classes-top`` (``PATHS_STAGE=place``, ``cts``, ``final``),
+placement with ideal clocks, the later stages with the built tree.
+
+Lane (28,263 cells synthesized):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Placed (ps)
+     - After the tree (ps)
+     - Routed (ps)
+     - Below zero
+   * - rotator and precoder
+     - 1254
+     - +28.0
+     - +21.8
+     - +31.3
+     - 0
+   * - symbol setup
+     - 546
+     - +35.0
+     - +40.4
+     - +43.9
+     - 0
+   * - mapper
+     - 434
+     - +82.4
+     - +49.5
+     - +83.2
+     - 0
+   * - input ports
+     - 409
+     - +124.2
+     - +31.2
+     - +35.9
+     - 0
+   * - output ports
+     - 89
+     - +140.1
+     - +116.1
+     - +121.8
+     - 0
+   * - gate enables
+     - 347
+     - +158.2
+     - +75.5
+     - +111.6
+     - 0
+   * - grid read (bank to output register)
+     - 46 (6 after the tree)
+     - +230.0
+     - see grid reader
+     - +146.0
+     - 0
+   * - grid reader
+     - 909
+     - +161.5
+     - +119.8
+     - +111.2
+     - 0
+   * - SRAM inputs
+     - 1034
+     - +232.8
+     - +173.6
+     - +161.8
+     - 0
+
+Top (17,651 cells synthesized):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Placed (ps)
+     - After the tree (ps)
+     - Routed (ps)
+     - Below zero
+   * - input ports
+     - 853
+     - +103.0
+     - +7.8
+     - +31.6
+     - 0
+   * - output ports
+     - 543
+     - +66.5
+     - +29.4
+     - +34.5
+     - 0
+   * - top to lane
+     - 1374
+     - +68.8
+     - +13.2
+     - +62.0
+     - 0
+   * - lane to top
+     - 473 to 762
+     - +165.8
+     - +124.9
+     - +120.9
+     - 0
+   * - reserved-position generators
+     - 2667
+     - +59.6
+     - +39.1
+     - +92.2
+     - 0
+   * - gate enables
+     - 207
+     - +177.3
+     - +67.9
+     - +44.1
+     - 0
+   * - distributor
+     - 1347
+     - +184.6
+     - +124.3
+     - +133.4
+     - 0
+   * - merge
+     - 2976 to 3204
+     - +232.9
+     - +162.1
+     - +224.9
+     - 0
+   * - register file and crossing
+     - 5053
+     - +304.3
+     - +313.3
+     - +303.2
+     - 0
+
+No class missed at placement or later, so no RTL stage was added. Placed
+timing was +28.0 ps in the lane and +59.6 ps at the top, within 5% of the
+period. The trial missed elsewhere:
+
+* The routed lane measured 54.42% of its core (14,261 of 26,204 um2) against
+  52 +- 1%, with setup +31.3 ps at SS and hold +9.1 ps at FF.
+* The routed top held 7,903 hold buffers and 11,155 repair buffers in all.
+* The top's mean register arrival was 603.3 ps at SS and 354.5 ps at FF.
+  The lanes' registers were 4.8 ps ahead to 8.8 ps behind that mean at SS,
+  and 19.9 to 32.1 ps behind it at FF.
+
+A sign-off run on the trial lane (``signoff run signoff/prm_lane.fast.toml``)
+gave SIGNOFF PASS with 28 checks, setup +36.6 ps and hold +3.7 ps (an input
+port at FF), and 26.37 mW. Its outline check cannot see the 54.42%, which
+is the project's own check.
+
+Lane area
+---------
+
+The lane's synthesized cell area was 12,581 um2 in release 1.2, 13,028 um2
+on the updated kit at 943 ps and 13,090 um2 at 833 ps, so the withdrawn adder
+cells, and not the shorter period, cost most of the area. Each run below
+changed one thing from fast-trial-1 and was routed to the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Synthesized (um2)
+     - Routed utilization
+     - Setup SS / hold FF (ps)
+   * - fast-trial-1
+     - none
+     - 13,090
+     - 54.42%
+     - +31.3 / +9.1
+   * - fast-lane-e1
+     - synthesis effort high
+     - 13,016
+     - 54.19%
+     - +22.5 / +6.8
+   * - fast-lane-e2
+     - synthesis derate 0.02 in place of 0.05
+     - 13,090
+     - 54.58%
+     - +13.0 / +11.8
+   * - fast-lane-e4
+     - synthesis goal area
+     - 13,090
+     - 54.42%
+     - +31.3 / +9.1
+   * - fast-lane-e6
+     - XOR2xp5 and XNOR2xp5 allowed
+     - 12,989
+     - not routed
+     -
+   * - fast-lane-e5
+     - every xp size allowed
+     - 12,581
+     - 52.38% before the finish
+     - +7.3 / +8.3 (before the finish)
+   * - fast-lane-e7
+     - xp sizes allowed, delay cells barred
+     - 12,579
+     - 52.51%
+     - +9.3 / +8.2
+   * - fast-lane-2
+     - as e7, chains in tree order
+     - 12,579
+     - 52.27%
+     - +21.0 / +9.7
+
+Run e5 stopped at the finish stage's port check, because hold repair had put
+HB1xp67 delay cells in place of the grid output port buffers. Run e7 bars
+the delay cells and keeps the rest, and run fast-lane-2 adds the chain order
+of the tree, which took the lane's hold buffers from 1,940 (818 of them on
+scan inputs) to 1,048 (26). The fast grade uses the settings of fast-lane-2.
+The lane's power recovery, which keeps 120 ps in hand, changed no cell at
+833 ps (684 endpoints below 120 ps before and after).
+
+Hold buffers of the top
+-----------------------
+
+``make report-hold-buffers`` classes each hold buffer of a routed top by the
+path that it pads. Release 1.2 (clean-7) held 7,877, of which the repair on
+extracted wires added 3,204. 4,577 of the 7,877 sat in front of scan
+inputs, on shift paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - fast-trial-1
+     - fast-top-2
+     - fast-top-3
+     - fast-top-4
+   * - input ports
+     - 1903
+     - 1460
+     - 1428
+     - 1606
+     - 1395
+   * - top to lane
+     - 12
+     - 152
+     - 144
+     - 253
+     - 45
+   * - lane to top
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - top internal
+     - 4905
+     - 5041
+     - 1632
+     - 794
+     - 122
+   * - APB
+     - 724
+     - 1020
+     - 20
+     - 1
+     - 3
+   * - output ports
+     - 333
+     - 230
+     - 316
+     - 218
+     - 246
+   * - total
+     - 7877
+     - 7903
+     - 3540
+     - 2872
+     - 1811
+   * - of which on scan inputs
+     - 4577
+     - 4864
+     - 342
+     - not counted
+     - 21
+   * - repair buffers in all
+     - 11,074
+     - 11,155
+     - 6,921
+     - not counted
+     - 5,176
+
+The causes and their fixes, class by class:
+
+* Top internal and APB. 3,838 and 1,019 of these buffers in the trial
+  padded shift paths, because the chains were stitched by location before
+  the tree, so that consecutive flops hung on different branches and their
+  clocks parted near the root. Run fast-top-2 put the chains in the order
+  of the tree after it was built (specification, section Scan chains in
+  tree order), and the buffers on scan inputs fell from 4,864 to 342.
+* Input ports. An input's minimum delay of 0 counts from the clock arrival
+  at the reference register, and the timer gives an external delay no
+  credit for the clock path that the two registers share. With the input
+  skid 17 ps later than the reference at FF, a path such as
+  ``s_axis_tdata[97]`` needed about 54 ps of padding at FF. After the tree
+  the placement's estimate asked for more: in fast-top-2 the same path kept
+  24 ps more slack after routing than the 15 ps margin. Run fast-top-4
+  repairs hold once, on extracted wires.
+* Top to lane. The lanes' registers lag the top's mean by 20 to 32 ps at FF
+  (see Clock arrival below). The buffers rose from 12 to 152 in the trial
+  and fell to 45 in fast-top-4, where the repair runs once on extracted
+  wires with 15 ps across the lane pins.
+* Margins. Run fast-top-3 repaired the top's own paths to 8 ps after the
+  tree and 5 ps on extracted wires, and paths across a lane pin to 20 and
+  15 ps. The total fell to 2,872, but the input ports rose to 1,606 and the
+  top-to-lane paths to 253, because the buffers after the tree still
+  followed the estimate. Run fast-top-4 keeps the margins of fast-top-3 on
+  extracted wires and drops the repair after the tree.
+
+Runs fast-top-t2 to t5 built the top with the lane's xp sizes as well.
+Without the repair after the tree (t2) the top held 1,738 hold buffers, but
+the slow xp cells on the ``mN_axis_tready`` paths into the pin FIFOs left
++2.9 ps of setup after the repair on extracted wires, against +28.0 ps in
+fast-top-4 with the cells of the base grade. The top keeps those cells.
+
+Clock arrival and insertion delay
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top mean, SS (ps)
+     - Top mean, FF (ps)
+     - Lanes against the mean, SS (ps)
+     - Lanes against the mean, FF (ps)
+   * - fast-trial-1
+     - 603.3
+     - 354.5
+     - -8.8 to +4.8
+     - +19.9 to +32.1
+   * - fast-top-4
+     - 619.6
+     - 366.6
+     - -6.9 to -4.7 (lanes 0 and 5)
+     - +22.4 to +26.7 (lanes 0 and 5)
+
+These are the tree stage's own readings (``cts:`` lines of its log). The
+tree has up to 14 levels. Runs t4 (clock cells from BUFx8 to BUFx24) and t5
+(those cells, clusters of 32 within 40 um, clock wires on M6 and M7) reached
+598.3 and 588.1 ps at SS, within 3% of the tree builder's own choice, and
+t4 left 2 violations after detailed routing. The trunk from the west pin to
+the middle of the strip takes about 136 ps at FF (four BUFx16f repeaters,
+115 um apart), and the balanced tree below it up to 10 levels more.
