@@ -13,7 +13,7 @@ ifeq ($(GRADE),fast)
 include flow/fast/grade.mk
 endif
 
-.PHONY: all synth-lane synth-top eq-lane eq-lane-placed eq-top ci ci-model ci-function ci-lane ci-early ci-gates FORCE
+.PHONY: all synth-lane synth-top eq-lane eq-lane-placed eq-top ci ci-model ci-function ci-lane ci-early ci-gates ci-fast FORCE
 .PHONY: signoff signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-metal signoff-checks
 
 all: synth-lane synth-top eq-lane eq-top
@@ -162,7 +162,7 @@ SIGNOFF = signoff
 CI_OUT = build/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-ci: ci-model ci-function ci-lane ci-early ci-gates
+ci: ci-model ci-function ci-lane ci-early ci-gates ci-fast
 
 ci-model:
 	python3 model/test_model.py
@@ -182,6 +182,13 @@ ci-gates: test-gate-enables test-gate-enables-fails
 ci-early: lane-place synth-top
 	$(SIGNOFF) run signoff/prm_lane.toml --early $(LANE_PD)/place.def --out $(CI_OUT)/lane_early
 	$(SIGNOFF) run signoff/prm_top.toml --early $(TOP_SYNTH)/prm_top.v --out $(CI_OUT)/top_early
+
+# the 1.20 GHz grade's lane through placement with its floorplan check, and
+# the early sign-off of both levels of the grade
+ci-fast: kit-update
+	$(MAKE) GRADE=fast lane-place lane-check synth-top
+	$(SIGNOFF) run signoff/prm_lane.fast.toml --early build/fast/lane/place.def --out $(CI_OUT)/lane_fast_early
+	$(SIGNOFF) run signoff/prm_top.fast.toml --early build/fast/synth_top/prm_top.v --out $(CI_OUT)/top_fast_early
 
 # sign-off
 # Both levels from the RTL to GDS, the sign-off command on each, lane first,
