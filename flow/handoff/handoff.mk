@@ -123,6 +123,8 @@ $(foreach design,$(HANDOFF_DESIGNS),\
   $(eval $(call handoff_copy_rules,$(design),gds/prm_lane.gds,$(HANDOFF_$(design)_lane)/final.gds))\
   $(eval $(call handoff_copy_rules,$(design),gds/prm_top.gds,$(HANDOFF_$(design)_top)/final.gds))\
   $(eval $(call handoff_copy_rules,$(design),lef/prm_lane.lef,$(HANDOFF_$(design)_lane)/prm_lane.lef))\
+  $(eval $(call handoff_copy_rules,$(design),def/prm_lane.def,$(HANDOFF_$(design)_lane)/final.def))\
+  $(eval $(call handoff_copy_rules,$(design),def/prm_top.def,$(HANDOFF_$(design)_top)/final.def))\
   $(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_copy_rules,$(design),lib/prm_lane_$(corner).lib,$(HANDOFF_$(design)_lane)/prm_lane_$(corner).lib))\
     $(foreach level,$(HANDOFF_LEVELS),\
