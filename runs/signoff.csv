@@ -31,6 +31,22 @@ prm_lane-eco,setup_slack_ns,0.038158
 prm_lane-eco,synth_cells,25963
 prm_lane-eco,timed_endpoints,31418
 prm_lane-eco,wire_length_um,283171
+prm_lane-fast,bench_runs16_cycles,3647
+prm_lane-fast,bench_symbol_cycles,3625
+prm_lane-fast,bench_traffic_from_ns,825.1
+prm_lane-fast,bench_traffic_to_ns,7842.3
+prm_lane-fast,cell_area_um2,4457.34
+prm_lane-fast,core_area_um2,16388.5
+prm_lane-fast,die_area_um2,26255.1
+prm_lane-fast,excepted_endpoints,0
+prm_lane-fast,exceptions,1
+prm_lane-fast,hold_slack_ns,0.008828
+prm_lane-fast,period_ns,0.833
+prm_lane-fast,power_mw,25.6941
+prm_lane-fast,setup_slack_ns,0.017668
+prm_lane-fast,synth_cells,29602
+prm_lane-fast,timed_endpoints,31418
+prm_lane-fast,wire_length_um,303144
 prm_top-base,bench_runs16_cycles,3647
 prm_top-base,bench_symbol_cycles,3625
 prm_top-base,bench_traffic_from_ns,825.6
@@ -65,6 +81,23 @@ prm_top-eco,setup_slack_ns,0.016282
 prm_top-eco,synth_cells,17243
 prm_top-eco,timed_endpoints,39532
 prm_top-eco,wire_length_um,278325
+prm_top-fast,bench_runs16_cycles,3647
+prm_top-fast,bench_symbol_cycles,3625
+prm_top-fast,bench_traffic_from_ns,825.1
+prm_top-fast,bench_traffic_to_ns,7842.3
+prm_top-fast,cell_area_um2,4134.93
+prm_top-fast,core_area_um2,193021
+prm_top-fast,die_area_um2,195055
+prm_top-fast,excepted_endpoints,10446
+prm_top-fast,exceptions,14
+prm_top-fast,hold_slack_ns,0.009419
+prm_top-fast,max_delays_ns,0.833
+prm_top-fast,period_ns,0.833
+prm_top-fast,power_mw,165.459
+prm_top-fast,setup_slack_ns,0.026265
+prm_top-fast,synth_cells,17651
+prm_top-fast,timed_endpoints,39532
+prm_top-fast,wire_length_um,264397
 prm_top-metal,bench_runs16_cycles,3647
 prm_top-metal,bench_symbol_cycles,3625
 prm_top-metal,bench_traffic_from_ns,825.6

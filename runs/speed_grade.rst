@@ -359,9 +359,37 @@ Clock arrival and insertion delay
      - +22.4 to +26.7 (lanes 0 and 5)
 
 These are the tree stage's own readings (``cts:`` lines of its log). The
-tree has up to 14 levels. Runs t4 (clock cells from BUFx8 to BUFx24) and t5
-(those cells, clusters of 32 within 40 um, clock wires on M6 and M7) reached
-598.3 and 588.1 ps at SS, within 3% of the tree builder's own choice, and
-t4 left 2 violations after detailed routing. The trunk from the west pin to
-the middle of the strip takes about 136 ps at FF (four BUFx16f repeaters,
-115 um apart), and the balanced tree below it up to 10 levels more.
+tree has up to 14 levels. The trunk from the west pin to the middle of the
+strip takes about 136 ps at FF (four BUFx16f repeaters, 115 um apart), and
+the balanced tree below it up to 10 levels more. Four runs changed the
+tree's settings, each against the tree builder's own choice of 603 to
+620 ps at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Top mean, SS (ps)
+     - Setup after the ECO stage (ps)
+   * - fast-top-t4
+     - clock cells BUFx8 to BUFx24 (xp top)
+     - 598.3
+     - 2 violations after the route
+   * - fast-top-t5
+     - those cells, clusters of 32 within 40 um, clock wires on M6 and M7
+       (xp top)
+     - 588.1
+     - not read
+   * - fast-top-t6
+     - clusters of 40 within 60 um
+     - 616.9
+     - +3.3
+   * - fast-top-t7
+     - three BUFx24 trunk repeaters 160 um apart, clock wires estimated on M6
+     - 643.3
+     - +13.3
+
+None came within 5% of a shorter tree, so the fast top keeps the tree
+builder's own tree, and the specification (section Clock tree of the top)
+takes the OCV of that depth into the port budgets.

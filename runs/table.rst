@@ -629,3 +629,80 @@ Records of the runs marked with a name are in this folder.
      - n/a
      - n/a
      - power_recovery.rst
+   * - fast-trial-1
+     - lane
+     - a1f3238
+     - routed, 833 ps, release 1.2 RTL on the updated kit
+     - +28.0 placed, +31.3 routed
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - util 54.42% (14,261 of 26,204)
+     - speed_grade.rst
+   * - fast-trial-1
+     - top
+     - a1f3238
+     - routed over the trial lane's views
+     - +59.6 placed, +31.6 routed
+     - 0
+     - flow's own
+     - none
+     - 0
+     - 7,903 hold buffers
+     - speed_grade.rst
+   * - fast-lane-e1 to e7
+     - lane
+     - b68c0f7
+     - routed (e5 to the finish's port check, e6 synthesis only)
+     - +7.3 to +31.3
+     - 0
+     - +6.8 to +11.8
+     - none
+     - 0
+     - util 52.38% to 54.58%
+     - speed_grade.rst
+   * - fast-lane-2
+     - lane
+     - 5dca5b1
+     - routed, xp sizes, chains in tree order
+     - +21.0 (flow), +17.7 (sign-off)
+     - 0
+     - +9.7 (flow), +8.8 (sign-off)
+     - none
+     - 0
+     - util 52.27%, 1,048 hold buffers
+     - speed_grade.rst
+   * - fast-top-2, fast-top-3
+     - top
+     - 5dca5b1
+     - routed, chains in tree order; then margins 8 / 5 ps
+     - +24.9, +25.2 (ECO stage)
+     - 0
+     - +19.7, +8.9 (ECO stage)
+     - none
+     - 0
+     - 3,540 and 2,872 hold buffers
+     - speed_grade.rst
+   * - fast-top-t2 to t7
+     - top
+     - 5dca5b1
+     - routed (t4: 2 violations after the route)
+     - +2.9 to +13.3 (ECO stage)
+     - 0
+     - +5.0 to +5.9 (ECO stage)
+     - none
+     - 0 (t4: 2)
+     - mean arrival 588 to 643 ps at SS
+     - speed_grade.rst
+   * - fast-top-4
+     - top
+     - 5dca5b1
+     - routed, hold on extracted wires only
+     - +28.0 (ECO stage)
+     - 0
+     - +9.2 (ECO stage)
+     - none
+     - 0
+     - 1,811 hold buffers, 5,176 repair buffers
+     - speed_grade.rst
