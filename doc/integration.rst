@@ -855,3 +855,63 @@ The following figures rest on models rather than on the layout alone:
   simulation without cell delays, so glitch power is left out.
 - The drop along the lanes' M7 straps, which neither level's analysis
   counts. The specification derives it from the lane's via currents.
+
+Speed grade
+-----------
+
+The fast grade runs ``core_clk`` at 833 ps (1.20 GHz) in functional mode.
+It is a drop-in for the base grade: the outline, the lane origins, every
+pin, the supply straps and the feed points are the same, and so are the
+ports and registers of the interface document. Its views are written by
+``make handoff-fast`` into ``build/handoff/fast`` (netlists, SDC of both
+modes, LEF, Liberty at SS, TT and FF, SPEF, DEF and GDS of both levels).
+The figures below come from the sign-off runs so-lane-fast-2 and
+so-top-fast-1 on the working build of commit e80450c, which are not yet a
+clean run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base grade (release 1.2, clean-7)
+     - Fast grade
+   * - ``core_clk``, functional mode
+     - 943 ps
+     - 833 ps
+   * - mean latency of the top's registers from the pin, SS / TT / FF
+     - 569.3 / 423.9 / 338.1 ps
+     - 591.8 / 441.8 / 352.6 ps
+   * - port-register skew at SS, functional mode, limit 5% of the period
+     - 16.9 ps of 47.2 ps
+     - 19.1 ps of 41.7 ps
+   * - input budget on ``s_axis_*`` and ``mN_axis_tready``
+     - 425 ps max, 0 min
+     - 425 ps max, 0 min
+   * - output budget on ``s_axis_tready`` and ``mN_axis_*``
+     - 380 ps max, 0 min
+     - 380 ps max, 0 min
+   * - APB budgets on ``apb_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - crossing and reset bounds in the SDC
+     - 943 ps
+     - 833 ps
+   * - power at TT on the workload
+     - 159.93 mW
+     - 165.46 mW (bound 181.0 mW)
+   * - static IR drop at the top, VDD / VSS
+     - 0.543% / 0.686%
+     - 0.577% / 0.771%
+
+The port budgets are the same in absolute time, so the chip's own budget
+around the block does not change, and the hand-off SDC of each grade names
+its own reference register for them (``u_distributor.record_stage[14]``'s
+clock pin in the fast grade). ``scan_en``, the scan ports and ``apb_clk``
+keep their timing of the base grade.
+
+To swap the grades, an integrator takes the fast grade's views in place of
+the base ones, sets ``core_clk`` to 833 ps in the chip's constraints, and
+times the block with the fast SDC, whose crossing bounds follow the period.
+The 64 periods of ``core_rst_n`` are 53.3 ns at 833 ps, so the minimum reset
+count stays. Nothing else changes: the floorplan slot, the supply and the
+pins are shared by both grades.

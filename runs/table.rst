@@ -706,3 +706,36 @@ Records of the runs marked with a name are in this folder.
      - 0
      - 1,811 hold buffers, 5,176 repair buffers
      - speed_grade.rst
+   * - so-lane-fast-1
+     - lane
+     - a1f3238
+     - sign-off of the trial lane (54.42%)
+     - +36.6
+     - 0
+     - +3.7 (FF, an input port)
+     - none
+     - 0
+     - 26.37 mW
+     - speed_grade.rst
+   * - so-lane-fast-2
+     - lane
+     - 5dca5b1
+     - sign-off, SIGNOFF PASS (28 passed)
+     - +17.7 (func), +6.75 ns (shift)
+     - 0
+     - +8.8
+     - none
+     - 0
+     - 25.69 mW, 52.27%
+     - speed_grade.rst
+   * - so-top-fast-1
+     - top
+     - 5dca5b1
+     - sign-off, SIGNOFF PASS (30 passed)
+     - +26.3 (func), +0.37 ns (shift)
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 165.46 mW
+     - speed_grade.rst
