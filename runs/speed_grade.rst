@@ -393,3 +393,57 @@ tree's settings, each against the tree builder's own choice of 603 to
 None came within 5% of a shorter tree, so the fast top keeps the tree
 builder's own tree, and the specification (section Clock tree of the top)
 takes the OCV of that depth into the port budgets.
+
+Sign-off on the working build
+-----------------------------
+
+Runs so-lane-fast-2 and so-top-fast-1 took the sign-off command over the
+fast lane of fast-lane-2 and the fast top of fast-top-4 (``signoff run
+signoff/prm_lane.fast.toml``, ``signoff/prm_top.fast.toml``), one after the
+other, on the working build of commit e80450c.
+
+::
+
+    SIGNOFF PASS prm_lane-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prm_top-fast: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``prm_lane-fast``
+     - ``prm_top-fast``
+   * - setup at SS, functional / shift
+     - +17.7 ps / +6.75 ns
+     - +26.3 ps / +0.37 ns
+   * - worst setup path
+     - ``scan_in[4]`` to a rotator flop's scan input (functional mode)
+     - ``s_axis_tdata[53]`` to the input skid
+   * - hold, every corner and mode
+     - +8.8 ps
+     - +9.4 ps
+   * - power at TT
+     - 25.69 mW (bound 28.3 mW)
+     - 165.46 mW (bound 181.0 mW)
+   * - static IR drop, VDD / VSS
+     - 0.232% / 0.203%
+     - 0.577% / 0.771%
+   * - port-register skew at SS, functional
+     - 6.6 ps
+     - 19.1 ps
+   * - mean register arrival, SS / TT / FF
+     - 239.0 / 184.7 / 153.4 ps
+     - 591.8 / 441.8 / 352.6 ps
+
+``make signoff-checks-fast`` then passed on the same build: scan shift
+through 8 lane chains (5,635 flops) and 52 top chains (40,819 flops), the
+four-state reset, lane utilization 52.27%, flat timing (registers +37.5 ps
+setup at SS and +8.8 ps hold at FF, inputs +28.3 and +7.8 ps, outputs
++65.7 and +28.3 ps), SLVT 12.4% in the lane and 7.4% in the top, and no
+withdrawn cell in the four netlists of the grade.
+
+A sign-off run on the trial lane (so-lane-fast-1) had passed as well, at
++3.7 ps of hold, but that lane was out of its utilization window, which is
+the project's own check, and its synthesis netlist was overwritten by the
+next build while the run was under way, so it decided only that the
+trial's timing holds in sign-off.
