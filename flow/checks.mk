@@ -358,6 +358,8 @@ POWER_FLOW_OUT ?= $(CHECKS)/power_flow
 POWER_FLOW_TITLE ?= $(POWER_FLOW_LANE) and $(POWER_FLOW_TOP)
 POWER_FLOW_NETLISTS = place cts route final
 POWER_FLOW_STAGES = place cts groute route final
+# the workload runs at the period that the grade's sign-off gives the bench
+POWER_FLOW_PERIOD_NS ?= 0.943
 POWER_FLOW_SIM_FILES = $(TOP_RTL) $(CHECK_SRAM_MODELS) $(CHECK_CELLS) tb/prm_tb.sv tb/prm_tb_pkg.sv \
                        scripts/workload_files.py scripts/scan_shift.py
 POWER_FLOW_SCRIPTS = flow/workload_power.tcl scripts/scan_shift.tcl
@@ -403,7 +405,7 @@ $(POWER_FLOW_OUT)/$(1)/$(2)/workload.vcd: $(POWER_FLOW_DIR_$(1))/$(2).odb $(POWE
 	    --bench tb/prm_tb_pkg.sv tb/prm_tb.sv --cells $$(CHECK_CELLS) --models $$(CHECK_SRAM_MODELS) \
 	    --scope $(POWER_FLOW_SCOPE_$(1)) --depth $(POWER_FLOW_DEPTH_$(1)) --vcd $$@.part --out $$(@D)
 	rm -f $$@.part
-	$$(call simulate_netlist_with,$$(@D)/files.f,prm_tb,workload_dump) +test=workload +period_ns=0.943 \
+	$$(call simulate_netlist_with,$$(@D)/files.f,prm_tb,workload_dump) +test=workload +period_ns=$(POWER_FLOW_PERIOD_NS) \
 	    > $$(@D)/workload.log 2>&1
 	grep -q '^BENCH PASS' $$(@D)/workload.log
 	test -s $$@.part
@@ -424,7 +426,7 @@ endef
 # $(1) level, $(2) stage, $(3) database, $(4) VCD, $(5) scope, $(6) table
 power_flow_run = WORKLOAD_LEVEL=$(1) WORKLOAD_STAGE=$(2) WORKLOAD_DB=$(POWER_FLOW_DIR_$(1))/$(3).odb \
 	WORKLOAD_SPEF=$(POWER_FLOW_DIR_$(1))/$(3).spef WORKLOAD_VCD=$(4) WORKLOAD_SCOPE=$(5) \
-	WORKLOAD_LIBS="$(POWER_FLOW_LIBS_$(1))" WORKLOAD_SDC=$(POWER_FLOW_SDC_$(1)) WORKLOAD_RC=$(KIT_DIR)/setRC.tcl \
+	WORKLOAD_LIBS="$(POWER_FLOW_LIBS_$(1))" WORKLOAD_SDC=$(POWER_FLOW_SDC_$(1)) WORKLOAD_RC=$(LANE_RC) \
 	WORKLOAD_THREADS=4 WORKLOAD_TSV=$(6) $(PNR) -exit flow/workload_power.tcl
 
 $(foreach level,lane top,$(foreach netlist,$(POWER_FLOW_NETLISTS),\

@@ -64,6 +64,7 @@ POWER_FLOW_TOP = $(TOP_PD)
 POWER_FLOW_SIGNOFF = $(FLAT_LANE_OUT)
 POWER_FLOW_TOP_SIGNOFF = $(FLAT_TOP_OUT)
 HOLD_TOP_DB = $(TOP_PD)/final.odb
+POWER_FLOW_PERIOD_NS = 0.833
 
 # The derived kit is made before the grade's own make starts, and every
 # stage hashes it.
