@@ -447,3 +447,98 @@ A sign-off run on the trial lane (so-lane-fast-1) had passed as well, at
 the project's own check, and its synthesis netlist was overwritten by the
 next build while the run was under way, so it decided only that the
 trial's timing holds in sign-off.
+
+Power of the top by stage
+-------------------------
+
+``make GRADE=fast report-power-flow`` runs the workload on each stage's
+netlist of the fast top and reads its activity into that stage's database
+at TT. The top's own cells, split by kind with the report's own script,
+read as follows on the working build (mW, cells in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - place
+     - cts
+     - groute
+     - route
+     - final
+   * - clock buffers and trunk
+     - 0
+     - 2.459 (353)
+     - 2.541
+     - 2.459
+     - 2.460
+   * - clock gates
+     - 0.149
+     - 0.233
+     - 0.235
+     - 0.233
+     - 0.234
+   * - flip-flops
+     - 3.731
+     - 3.635
+     - 3.634
+     - 3.643
+     - 3.643
+   * - hold buffers
+     - 0
+     - 0.000 (3)
+     - 0.000 (3)
+     - 0.000 (9)
+     - 0.631 (1,811)
+   * - port buffers
+     - 0.213
+     - 0.213
+     - 0.210
+     - 0.208
+     - 0.216
+   * - other repair buffers
+     - 2.048 (2,422)
+     - 2.272 (2,495)
+     - 2.860
+     - 3.083 (2,567)
+     - 3.085
+   * - other logic
+     - 0.435
+     - 0.439
+     - 0.475
+     - 0.467
+     - 0.466
+   * - top's own cells
+     - 6.577
+     - 9.250
+     - 9.955
+     - 10.093
+     - 10.734
+
+Sign-off gives 11.29 mW for the top's own cells. After the tree, which
+places the clock buffers, the largest change is the ECO stage, +0.64 mW, and
+0.63 mW of it are the 1,802 hold buffers that the stage adds. 1,352 of them
+lie on the input data paths into the input skid, at about 0.43 uW each,
+since they carry the workload's data. The route stage's +0.14 mW is the sum
+of three effects, measured by runs of the same script:
+
+* +0.25 mW of cells on equal wire estimates. The route stage's setup repair
+  took the worst setup slack from -69 ps to +2.8 ps by sizing 2,031 cells,
+  531 repair buffers larger (+0.26 mW), 150 buffers added (+0.22 mW), 78
+  removed (-0.15 mW) and 123 smaller (-0.04 mW).
+* -0.40 mW from detailed routing and extraction against the global-route
+  estimate on the same cells: the extracted clock wires are 16% lighter
+  (3.10 to 2.60 pF) and the signal wires 6% lighter (54.63 to 51.22 pF).
+* +0.29 mW that the report left out: its place, cts and groute rows read
+  the installed kit's wire estimates, not the updated kit's, so the global
+  route read 50.01 pF of signal wire where the fast grade's estimates give
+  54.52 pF.
+
+The trace also found that the report ran the workload at 943 ps in both
+grades. With the 943 ps constraints on the final stage the clock group fell
+from 2.69 to 2.40 mW and the flip-flops from 3.64 to 3.34 mW, while the
+logic stayed at 4.40 mW, which is part of the report's distance from
+sign-off (10.73 against 11.29 mW). Both faults of the report are mended:
+the early stages now read the grade's own estimates and the workload runs
+at the grade's period. The 0.28 mW rise of release 1.2's route stage was
+not measured again; on the fast top the same stage's setup repair is what
+adds cells on equal wires.
