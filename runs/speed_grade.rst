@@ -302,6 +302,12 @@ inputs, on shift paths.
      - 6,921
      - not counted
      - 5,176
+   * - routed cells, without fill, taps and lanes
+     - 29,149
+     - 29,716
+     - not counted
+     - not counted
+     - 23,785
 
 The causes and their fixes, class by class:
 
