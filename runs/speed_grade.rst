@@ -548,3 +548,42 @@ the early stages now read the grade's own estimates and the workload runs
 at the grade's period. The 0.28 mW rise of release 1.2's route stage was
 not measured again; on the fast top the same stage's setup repair is what
 adds cells on equal wires.
+
+The mended report, run again on the same build (mW at TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane total
+     - Top's own cells
+     - Top total
+   * - place
+     - 23.82
+     - 7.24
+     - 161.39
+   * - cts
+     - 25.81
+     - 9.98
+     - 164.13
+   * - groute
+     - 25.83
+     - 10.79
+     - 164.96
+   * - route
+     - 25.76
+     - 10.64
+     - 164.81
+   * - final
+     - 25.76
+     - 11.37
+     - 165.54
+   * - sign-off
+     - 25.69
+     - 11.29
+     - 165.46
+
+It now reads within 0.3% of sign-off after routing at both levels, and the
+top's own cells within 0.7%. From global route to the routed database the
+top's own cells fall by 0.15 mW, and the ECO stage's hold buffers then add
+0.73 mW.
