@@ -1463,7 +1463,7 @@ Grade selection
 The grade is chosen by the build alone. The RTL is the same for both
 grades, with no define and no parameter, because the trial at 833 ps on the
 RTL of the base grade found no class of path that misses at placement or
-after routing (the speed grade record, section Trial). The RTL of the base
+after routing (the speed grade record, section Trial at 833 ps). The RTL of the base
 grade therefore does not change, no stage is added, and read latency and
 throughput are those given under Throughput and latency. What differs is
 listed below.
@@ -1564,7 +1564,8 @@ Power. The planned figures of the macros (15.8 mW a lane, section Power)
 stay as they are, and the rest of the power scales with the clock. At the
 release 1.2 lane's 9.2 mW outside them, that gives about 26.2 mW a lane and
 about 168 mW for the top, against the bounds of 28.3 and 181.0 mW, which
-are release 1.2's figures scaled by 1200/1060.
+are release 1.2's figures scaled by 1200/1060. Sign-off of the routed fast
+designs read 25.69 and 165.46 mW.
 
 Hold at FF. The heavier wires of the updated kit add delay to data and
 clock wires alike. Hold between registers depends on the part of the clock
