@@ -1460,12 +1460,12 @@ uncertainties stay at 30 ps for setup and 8 ps for hold.
 Grade selection
 ~~~~~~~~~~~~~~~
 
-The grade is chosen by the build alone. The RTL is the same for both
-grades, with no define and no parameter, because the trial at 833 ps on the
-RTL of the base grade found no class of path that misses at placement or
-after routing (the speed grade record, section Trial at 833 ps). The RTL of the base
-grade therefore does not change, no stage is added, and read latency and
-throughput are those given under Throughput and latency. What differs is
+The grade is chosen by the build alone. The RTL is the same for both grades,
+with no define and no parameter, because the trial at 833 ps on the RTL of
+the base grade found no class of path that misses at placement or after
+routing (the speed grade record, section Trial at 833 ps). The RTL of the
+base grade therefore does not change, no stage is added, and read latency
+and throughput are those given under Throughput and latency. What differs is
 listed below.
 
 .. list-table::
