@@ -1,10 +1,4 @@
-# scan chains in clock tree order
-# After the tree is built, the flops of each chain are put in the order in
-# which a walk of the tree from its root meets them, so that consecutive
-# flops mostly hang on one leaf net and their shift paths share nearly all
-# of their clock path. The first and last flop of each chain stay, which
-# keeps the ports, their buffers and the chain's end as they were.
-
+# links of a chain
 # Repair may have put buffers or pairs of inverters into a link, which the
 # new links leave out.
 proc scan_order_is_buffer {inst} {
@@ -134,7 +128,10 @@ proc scan_order_detach {iterm} {
   return $removed
 }
 
-# $chains: a list of {scan_in_port scan_out_port clock_port}
+# chains in tree order
+# The first and last flop of each chain stay where they are, which keeps the
+# ports, their buffers and the chain's end as they were. The others take the
+# order of the tree walk. $chains holds {scan_in scan_out clock_port} each.
 proc reorder_scan_chains {chains} {
   set block [ord::get_db_block]
   set ranks {}
