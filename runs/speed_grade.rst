@@ -587,3 +587,26 @@ It now reads within 0.3% of sign-off after routing at both levels, and the
 top's own cells within 0.7%. From global route to the routed database the
 top's own cells fall by 0.15 mW, and the ECO stage's hold buffers then add
 0.73 mW.
+
+Clean run clean-8
+-----------------
+
+``make signoff`` in a fresh clone of commit e80450c with an empty build
+folder, started at 01:08 UTC, gave these verdicts in turn, and the base
+grade's own checks passed between the fifth and the sixth:
+
+::
+
+    SIGNOFF PASS prm_lane-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prm_top-base: 30 passed; not applicable: frozen, antenna, faults, record
+    SIGNOFF PASS prm_lane-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prm_top-eco: 31 passed; not applicable: antenna, faults, record
+    SIGNOFF PASS prm_top-metal: 31 passed; not applicable: antenna, faults, record
+    SIGNOFF PASS prm_lane-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Each run recorded its figures into the clone's ``runs/signoff.csv``, which
+then had no difference from the committed file, so the five designs of
+release 1.2 came out as in clean-7 and the fast lane as on the working
+build. The run was still on ``prm_top-fast`` at 04:05 UTC and had no exit
+code when this record was written; its sign-off, the grade's own checks
+and the release runs are still to come.

@@ -739,3 +739,14 @@ Records of the runs marked with a name are in this folder.
      - 0
      - 165.46 mW
      - speed_grade.rst
+   * - clean-8
+     - both
+     - e80450c
+     - make signoff, fresh clone; six of seven SIGNOFF PASS, prm_top-fast still running
+     - as recorded
+     - 0
+     - as recorded
+     - none
+     - 0
+     - every figure equal to runs/signoff.csv
+     - speed_grade.rst
