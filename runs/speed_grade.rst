@@ -607,6 +607,8 @@ grade's own checks passed between the fifth and the sixth:
 Each run recorded its figures into the clone's ``runs/signoff.csv``, which
 then had no difference from the committed file, so the five designs of
 release 1.2 came out as in clean-7 and the fast lane as on the working
-build. The run was still on ``prm_top-fast`` at 04:05 UTC and had no exit
-code when this record was written; its sign-off, the grade's own checks
-and the release runs are still to come.
+build. At 04:34 UTC the run was at the DRC step of ``prm_top-fast``'s
+sign-off, with every earlier check of that run passed, and it was stopped
+by hand so that the session ends between runs. It has no exit code, the
+grade's own checks did not run in it, and a clean run that ends in full and
+the release runs are still to come.

@@ -742,7 +742,7 @@ Records of the runs marked with a name are in this folder.
    * - clean-8
      - both
      - e80450c
-     - make signoff, fresh clone; six of seven SIGNOFF PASS, prm_top-fast still running
+     - make signoff, fresh clone; six of seven SIGNOFF PASS, stopped by hand in prm_top-fast's DRC step
      - as recorded
      - 0
      - as recorded
@@ -750,3 +750,36 @@ Records of the runs marked with a name are in this folder.
      - 0
      - every figure equal to runs/signoff.csv
      - speed_grade.rst
+   * - power-flow-fast-1
+     - both
+     - e80450c
+     - make GRADE=fast report-power-flow at five stages, bench passed on every netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 23.22 to 25.19 mW, top 160.79 to 164.95 mW against 25.69 and 165.46 mW; read the installed kit's wire estimates and ran at 943 ps
+     - speed_grade.rst
+   * - power-flow-fast-2
+     - both
+     - 3dde194
+     - the same after the fix: the grade's wire estimates and period
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 23.82 to 25.76 mW, top 161.39 to 165.54 mW, within 0.3% of sign-off after routing
+     - speed_grade.rst
+   * - ci-15
+     - both
+     - b51ee3c
+     - .ci/run in a fresh clone with an empty HOME, ci exit 0 in 23 min 26 s beside clean-8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
