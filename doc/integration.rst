@@ -865,9 +865,10 @@ pin, the supply straps and the feed points are the same, and so are the
 ports and registers of the interface document. Its views are written by
 ``make handoff-fast`` into ``build/handoff/fast`` (netlists, SDC of both
 modes, LEF, Liberty at SS, TT and FF, SPEF, DEF and GDS of both levels).
-The figures below come from the sign-off runs so-lane-fast-2 and
-so-top-fast-1 on the working build of commit e80450c, which are not yet a
-clean run.
+The figures below come from the release runs of release 1.3 in clean run
+clean-9 of commit 5c94598, and those of the base grade, equal in clean-9,
+from release 1.2 (clean-7). The hand-off views of both grades were written
+from clean-9's build.
 
 .. list-table::
    :header-rows: 1

@@ -612,3 +612,54 @@ sign-off, with every earlier check of that run passed, and it was stopped
 by hand so that the session ends between runs. It has no exit code, the
 grade's own checks did not run in it, and a clean run that ends in full and
 the release runs are still to come.
+
+Clean run clean-9 and the release runs
+--------------------------------------
+
+The first start of clean-9, ``make signoff SIGNOFF_RECORD="--release
+--record"`` in a fresh clone of commit 5c94598 at 04:56 UTC, stopped at its
+first sign-off with ``SIGNOFF ERROR: CI and releases compare figures with
+the record; write it in a run of your own``: the sign-off command takes a
+release run's figures only to compare. It was stopped by hand, and the
+clone and its build folder were made again.
+
+The second start, ``make signoff SIGNOFF_RECORD=--release`` in a fresh
+clone of 5c94598 with an empty build folder at 04:59 UTC, ended with exit
+code 0 at 08:19 UTC. Its seven sign-offs were release runs, one at a time,
+in the order below, and the own checks of the base grade ran after the
+fifth and those of the fast grade after the seventh, all passing:
+
+::
+
+    SIGNOFF PASS prm_lane-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS prm_top-base: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS prm_lane-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS prm_top-eco: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS prm_top-metal: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS prm_lane-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS prm_top-fast: 31 passed; not applicable: frozen, antenna, faults
+
+Each run's record check passed (18 of 18 items for the lanes, 19 of 19 for
+the tops), and each figure that the runs record, read from their
+``report.json``, was equal to the committed ``runs/signoff.csv`` to its six
+digits. The synthesis netlists and routed DEFs of the base and fast lanes
+and tops were the same, byte for byte, as on the working build of e80450c,
+so the figures this record gives from that build hold for clean-9 too.
+The grade's own checks gave in clean-9:
+
+* scan shift: 8 chains of 5,635 flops in the lane and 52 chains of 40,819
+  flops through the top, all shifted through;
+* four-state reset: 9 control outputs of the top's RTL and 6 of the lane
+  netlist known after reset;
+* lane utilization 52.27% (13,696 of 26,204 um2), target 52 +- 1%;
+* flat timing of the top with its six routed lanes, functional mode:
+  registers +37.5 ps setup at SS and +8.8 ps hold at FF, inputs +28.3 /
+  +7.8 ps, outputs +65.7 / +28.3 ps;
+* SLVT 12.4% of the routed lane's cells and 7.4% of the top's;
+* no withdrawn cell in the grade's four netlists;
+* 1,811 hold buffers at the top, 1,395 of them on input ports;
+* power by part at TT in ``build/fast/checks/power/``; the clock gates
+  cover 5,447 of 5,635 lane flops (347 gates) and 5,012 of 7,013 top flops
+  (207 gates), as in the base grade.
+
+The release excerpt is ``runs/release_1_3.txt``.

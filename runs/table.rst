@@ -783,3 +783,36 @@ Records of the runs marked with a name are in this folder.
      - n/a
      - n/a
      - n/a
+   * - clean-9-first
+     - both
+     - 5c94598
+     - make signoff SIGNOFF_RECORD="--release --record", fresh clone; SIGNOFF ERROR at the first sign-off (the command refuses --record with --release), stopped and started again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - speed_grade.rst
+   * - clean-9
+     - both
+     - 5c94598
+     - make signoff SIGNOFF_RECORD=--release, fresh clone, exit 0; seven release runs SIGNOFF PASS, every own check passing
+     - as recorded
+     - 0
+     - as recorded
+     - none
+     - 0
+     - every recorded figure equal to runs/signoff.csv
+     - release_1_3.txt
+   * - handoff-9
+     - both
+     - 5c94598
+     - make handoff on clean-9's build: views of base, eco, metal and fast, 24 files each in its manifest, exit 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
