@@ -662,4 +662,9 @@ The grade's own checks gave in clean-9:
   cover 5,447 of 5,635 lane flops (347 gates) and 5,012 of 7,013 top flops
   (207 gates), as in the base grade.
 
-The release excerpt is ``runs/release_1_3.txt``.
+The release excerpt is ``runs/release_1_3.txt``. After clean-9,
+``signoff run signoff/prm_top.fast.toml --record`` on its build (run
+record-top-fast-9, 08:41 to 09:10 UTC) gave ``SIGNOFF PASS prm_top-fast:
+30 passed; not applicable: frozen, antenna, faults, record`` and wrote the
+fast top's 17 figures into the clone's ``runs/signoff.csv``, which then had
+no difference from the committed file.

@@ -816,3 +816,25 @@ Records of the runs marked with a name are in this folder.
      - n/a
      - n/a
      - n/a
+   * - ci-16
+     - both
+     - dcf7126
+     - .ci/run in a fresh clone with an empty HOME, ci exit 0 in 17 min 3 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - record-top-fast-9
+     - top
+     - 5c94598
+     - signoff run signoff/prm_top.fast.toml --record on clean-9's build, SIGNOFF PASS (30 passed)
+     - +26.3 (func), +0.37 ns (shift)
+     - 0
+     - +9.4
+     - none
+     - 0
+     - runs/signoff.csv unchanged
+     - speed_grade.rst
