@@ -668,3 +668,13 @@ record-top-fast-9, 08:41 to 09:10 UTC) gave ``SIGNOFF PASS prm_top-fast:
 30 passed; not applicable: frozen, antenna, faults, record`` and wrote the
 fast top's 17 figures into the clone's ``runs/signoff.csv``, which then had
 no difference from the committed file.
+
+Run handoff-9, ``make handoff`` on clean-9's build after the run (08:20 to
+08:23 UTC), wrote the hand-off views of the base, eco, metal and fast
+layouts and exited 0; each manifest lists its 24 files, and for each of
+the four the lane's stand-alone constraints passed their port-path
+comparison (3,174 functional and 39,066 shift paths, none differing); the
+top's were compared within clean-9's own checks. Run ci-16, ``.ci/run`` in
+a fresh clone of commit dcf7126 with an empty HOME (08:23 to 08:40 UTC),
+exited 0 in 17 min 3 s; the sign-off runs in it end SIGNOFF PARTIAL by
+design, since ``--only`` and ``--early`` leave checks out.

@@ -815,7 +815,7 @@ Records of the runs marked with a name are in this folder.
      - n/a
      - n/a
      - n/a
-     - n/a
+     - speed_grade.rst
    * - ci-16
      - both
      - dcf7126
@@ -826,7 +826,7 @@ Records of the runs marked with a name are in this folder.
      - n/a
      - n/a
      - n/a
-     - n/a
+     - speed_grade.rst
    * - record-top-fast-9
      - top
      - 5c94598
