@@ -82,9 +82,9 @@ def re_class(k, tags, cell_id):
     v_shift = cell_id % 6
 
     if tags.mbsfn and sym >= 2:
-        if sym in (2, 10) and k % 2 == 1:
+        if sym in (2, 10) and k % 2 == 0:
             return CLASS_MBSFN_RS
-        if sym == 6 and k % 2 == 0:
+        if sym == 6 and k % 2 == 1:
             return CLASS_MBSFN_RS
         return CLASS_DATA
 

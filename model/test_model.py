@@ -162,7 +162,7 @@ def check_mbsfn_equalization(carrier, tags, seed, receiver_mbsfn_id):
     output, short, long = model.map_symbol(carrier, tags, beats)
     received = [as_complex(model.unpack_re(word)) for word in output]
 
-    rs_parity = 0 if tags.symbol == 6 else 1
+    rs_parity = 1 if tags.symbol == 6 else 0
     reference = own_mbsfn_reference(tags, receiver_mbsfn_id)
     pilots = [k for k in range(1200) if k % 2 == rs_parity]
     estimate = {k: received[k] / reference[k // 2] for k in pilots}

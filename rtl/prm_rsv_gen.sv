@@ -130,8 +130,8 @@ module prm_rsv_gen
   always_ff @(posedge clk) begin
     if (start) begin
       mbsfn_region <= tags.mbsfn && tags.symbol >= 4'd2;
-      mbsfn_rs_even <= tags.symbol == 4'd6;
-      mbsfn_rs_odd <= tags.symbol == 4'd2 || tags.symbol == 4'd10;
+      mbsfn_rs_even <= tags.symbol == 4'd2 || tags.symbol == 4'd10;
+      mbsfn_rs_odd <= tags.symbol == 4'd6;
       if (tags.mbsfn) begin
         cell_rs <= tags.symbol == 4'd0;
       end else begin

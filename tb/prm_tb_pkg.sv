@@ -75,8 +75,8 @@ package prm_tb_pkg;
     v_shift = int'(cfg[8:0]) % 6;
 
     if (tags[8] && sym >= 2) begin
-      if ((sym == 2 || sym == 10) && k % 2 == 1) return CLASS_MBSFN_RS;
-      if (sym == 6 && k % 2 == 0) return CLASS_MBSFN_RS;
+      if ((sym == 2 || sym == 10) && k % 2 == 0) return CLASS_MBSFN_RS;
+      if (sym == 6 && k % 2 == 1) return CLASS_MBSFN_RS;
       return CLASS_DATA;
     end
 
