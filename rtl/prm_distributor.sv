@@ -155,15 +155,66 @@ module prm_distributor
     end
   end
 
-  // start record, with the configuration as committed at this beat
+  // configuration of each waiting beat
+  // a first beat can wait here for credits while a commit lands, so each
+  // entry keeps its carrier's set from the cycle after its acceptance
+  logic         spare_waiting;
+  logic         head_free;
+  logic         spare_take;
+  logic [2:0]   spare_dest;
+  logic         head_cfg_held;
+  logic         spare_cfg_held;
+  carrier_cfg_t head_cfg;
+  carrier_cfg_t spare_cfg;
+  carrier_cfg_t head_live_cfg;
+  carrier_cfg_t spare_live_cfg;
+  carrier_cfg_t spare_entry_cfg;
   carrier_cfg_t selected_cfg;
 
+  assign spare_waiting = !skid_ready;
+  assign head_free = !head_valid || head_ready;
+  assign spare_take = s_axis_tvalid && accept_enable && skid_ready && !head_free;
+
   always_comb begin
-    selected_cfg = core_cfg[0];
+    head_live_cfg = core_cfg[0];
+    spare_live_cfg = core_cfg[0];
     for (int carrier = 1; carrier < NUM_CARRIERS; carrier++) begin
       if (head.dest == 3'(carrier)) begin
-        selected_cfg = core_cfg[carrier];
+        head_live_cfg = core_cfg[carrier];
       end
+      if (spare_dest == 3'(carrier)) begin
+        spare_live_cfg = core_cfg[carrier];
+      end
+    end
+  end
+
+  assign spare_entry_cfg = spare_cfg_held ? spare_cfg : spare_live_cfg;
+  assign selected_cfg = head_cfg_held ? head_cfg : head_live_cfg;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_cfg_held <= 1'b0;
+      spare_cfg_held <= 1'b0;
+    end else if (head_free) begin
+      head_cfg_held <= spare_waiting;
+      spare_cfg_held <= 1'b0;
+    end else begin
+      head_cfg_held <= 1'b1;
+      spare_cfg_held <= spare_waiting && !spare_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free && spare_waiting) begin
+      head_cfg <= spare_entry_cfg;
+    end else if (!head_free && !head_cfg_held) begin
+      head_cfg <= head_live_cfg;
+    end
+    if (spare_take) begin
+      spare_dest <= s_axis_tdest;
+    end
+    if (!head_free && spare_waiting && !spare_cfg_held) begin
+      spare_cfg <= spare_live_cfg;
     end
   end
 
