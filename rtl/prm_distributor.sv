@@ -160,7 +160,6 @@ module prm_distributor
   // entry keeps its carrier's set from the cycle after its acceptance
   logic         spare_waiting;
   logic         head_free;
-  logic         spare_take;
   logic [2:0]   spare_dest;
   logic         head_cfg_held;
   logic         spare_cfg_held;
@@ -173,7 +172,6 @@ module prm_distributor
 
   assign spare_waiting = !skid_ready;
   assign head_free = !head_valid || head_ready;
-  assign spare_take = s_axis_tvalid && accept_enable && skid_ready && !head_free;
 
   always_comb begin
     head_live_cfg = core_cfg[0];
@@ -200,7 +198,7 @@ module prm_distributor
       spare_cfg_held <= 1'b0;
     end else begin
       head_cfg_held <= 1'b1;
-      spare_cfg_held <= spare_waiting && !spare_take;
+      spare_cfg_held <= spare_waiting;
     end
   end
 
@@ -210,7 +208,7 @@ module prm_distributor
     end else if (!head_free && !head_cfg_held) begin
       head_cfg <= head_live_cfg;
     end
-    if (spare_take) begin
+    if (!spare_waiting) begin
       spare_dest <= s_axis_tdest;
     end
     if (!head_free && spare_waiting && !spare_cfg_held) begin
