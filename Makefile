@@ -13,7 +13,7 @@ ifeq ($(GRADE),fast)
 include flow/fast/grade.mk
 endif
 
-.PHONY: all synth-lane synth-top eq-lane eq-lane-placed eq-top ci ci-model ci-function ci-lane ci-early ci-gates ci-fast FORCE
+.PHONY: all synth-lane synth-top eq-lane eq-lane-placed eq-top ci ci-model ci-function ci-lane ci-early ci-gates ci-commit ci-fast FORCE
 .PHONY: signoff signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-metal signoff-checks
 
 all: synth-lane synth-top eq-lane eq-top
@@ -162,7 +162,7 @@ SIGNOFF = signoff
 CI_OUT = build/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-ci: ci-model ci-function ci-lane ci-early ci-gates ci-fast
+ci: ci-model ci-function ci-lane ci-early ci-gates ci-commit ci-fast
 
 ci-model:
 	python3 model/test_model.py
@@ -178,6 +178,10 @@ ci-lane: eq-lane eq-lane-placed lane-check lane-check-fails
 
 # clock-gate enables, and their check seen to fail on held-open gates
 ci-gates: test-gate-enables test-gate-enables-fails
+
+# a commit against first beats that wait at the input, and the test seen to
+# fail on a distributor that takes the live set
+ci-commit: test-commit-hold test-commit-hold-fails
 
 ci-early: lane-place synth-top
 	$(SIGNOFF) run signoff/prm_lane.toml --early $(LANE_PD)/place.def --out $(CI_OUT)/lane_early
@@ -220,7 +224,7 @@ signoff-checks: check-scan-lane check-scan-top check-reset-x check-util-lane che
                 check-flat-eco check-vt-final-eco check-scan-lane-eco check-scan-top-eco check-reset-x-eco \
                 check-kit-update check-eco-withdrawn check-eco-macros check-eco-util-lane report-scan-enable \
                 check-scan-top-metal check-reset-x-metal check-flat-metal check-vt-final-metal report-clock-arrival \
-                test-gate-enables test-gate-enables-fails report-power
+                test-gate-enables test-gate-enables-fails test-commit-hold test-commit-hold-fails report-power
 
 # the 1.20 GHz grade, built in a make of its own on the updated kit
 .PHONY: signoff-lane-fast signoff-top-fast signoff-checks-fast

@@ -46,11 +46,7 @@ class Case:
                 values.append(spacing * (2 * self.random.randrange(levels) - (levels - 1)))
         return tuple(values)
 
-    def add(self, carrier, tags, config_set=0, beats=None, equal_layers=False):
-        cfg = self.sets[config_set][carrier]
-        needed = model.beats_needed(tags, cfg.cell_id, cfg.mode)
-        count = needed if beats is None else beats
-
+    def layer_beats(self, count, equal_layers=False):
         words = []
         for _ in range(count):
             symbols = []
@@ -58,10 +54,27 @@ class Case:
                 x0, x1 = self.layer_pair()
                 symbols.append((x0, x0 if equal_layers else x1))
             words.append(model.pack_beat([symbols[0][0], symbols[1][0], symbols[0][1], symbols[1][1]]))
+        return words
 
+    def add(self, carrier, tags, config_set=0, beats=None, equal_layers=False):
+        cfg = self.sets[config_set][carrier]
+        needed = model.beats_needed(tags, cfg.cell_id, cfg.mode)
+        count = needed if beats is None else beats
+
+        words = self.layer_beats(count, equal_layers)
         output, short, long = model.map_symbol(cfg, tags, words)
         self.symbols.append(dict(carrier=carrier, tags=tags, set=config_set, beats=words,
                                  output=output, short=short, long=long))
+
+    # a symbol that may meet either set, with its grid under both
+    def add_either(self, carrier, tags, beats):
+        words = self.layer_beats(beats)
+        output, short, long = model.map_symbol(self.sets[0][carrier], tags, words)
+        other, other_short, other_long = model.map_symbol(self.sets[1][carrier], tags, words)
+        assert (short, long) == (other_short, other_long)
+        assert output != other
+        self.symbols.append(dict(carrier=carrier, tags=tags, set=0, beats=words,
+                                 output=output, other=other, short=short, long=long))
 
     def write(self, directory):
         beat_total = sum(len(symbol["beats"]) for symbol in self.symbols)
@@ -90,6 +103,8 @@ class Case:
 
         emit("beats.hex", ("%032x" % beat for symbol in self.symbols for beat in symbol["beats"]))
         emit("exp.hex", ("%016x" % word for symbol in self.symbols for word in symbol["output"]))
+        if any("other" in symbol for symbol in self.symbols):
+            emit("exp1.hex", ("%016x" % word for symbol in self.symbols for word in symbol["other"]))
         emit("count.hex", ["%08x" % len(self.symbols), "%08x" % beat_total])
         return beat_total
 
@@ -98,6 +113,18 @@ def random_carrier(rng, mode, gain_range=(0x2000, 0x6000), delays=(0, 1, 8, 32, 
     return Carrier(cell_id=rng.randrange(504), mbsfn_id=rng.randrange(256), mode=mode,
                    step0=delay_step(rng.choice(delays)), step1=delay_step(rng.choice(delays)),
                    gain0=rng.randrange(*gain_range), gain1=rng.randrange(*gain_range))
+
+
+# a carrier that differs from a in every field, v_shift and mode included
+def differing_carrier(rng, a):
+    cell_id = (a.cell_id + 1 + rng.randrange(500)) % 504
+    if cell_id % 6 == a.cell_id % 6:
+        cell_id = (cell_id + 1) % 504
+    b = Carrier(cell_id=cell_id, mbsfn_id=(a.mbsfn_id + 1 + rng.randrange(254)) % 256, mode=1 - a.mode,
+                step0=delay_step(rng.choice((64, 128, 256))), step1=delay_step(rng.choice((32, 100, 200))),
+                gain0=(a.gain0 + 0x1000) % 0x6000 + 0x1000, gain1=(a.gain1 + 0x1800) % 0x6000 + 0x1000)
+    assert all(x != y for x, y in zip(a, b))
+    return b
 
 
 # cases
@@ -204,24 +231,30 @@ def commit():
     first = []
     second = []
     for c in range(6):
-        mode = MODE_CDD if c % 2 == 0 else MODE_SFBC
-        a = random_carrier(rng, mode, delays=(0, 8, 16))
-        cell_id = (a.cell_id + 1 + rng.randrange(500)) % 504
-        if cell_id % 6 == a.cell_id % 6:
-            cell_id = (cell_id + 1) % 504
-        b = Carrier(cell_id=cell_id, mbsfn_id=(a.mbsfn_id + 1 + rng.randrange(254)) % 256, mode=1 - mode,
-                    step0=delay_step(rng.choice((64, 128, 256))), step1=delay_step(rng.choice((32, 100, 200))),
-                    gain0=(a.gain0 + 0x1000) % 0x6000 + 0x1000, gain1=(a.gain1 + 0x1800) % 0x6000 + 0x1000)
+        a = random_carrier(rng, MODE_CDD if c % 2 == 0 else MODE_SFBC, delays=(0, 8, 16))
         first.append(a)
-        second.append(b)
-    for a, b in zip(first, second):
-        assert all(x != y for x, y in zip(a, b))
+        second.append(differing_carrier(rng, a))
     case.set_config(first, second)
 
     for config_set in (0, 1):
         for tags in (Tags(0, 1, 0), Tags(1, 3, 6)):
             for c in range(6):
                 case.add(c, tags, config_set=config_set)
+    return case
+
+
+def commit_hold():
+    case = Case("commit_hold", 808)
+    rng = case.random
+    first = [random_carrier(rng, MODE_CDD if c % 2 == 0 else MODE_SFBC) for c in range(6)]
+    case.set_config(first, [differing_carrier(rng, a) for a in first])
+
+    # tags with cell RS or MBSFN RS, so that hundreds of REs of a one-beat symbol depend on the set
+    pool = [Tags(0, subframe, symbol) for subframe in range(10) for symbol in (0, 4, 7, 11)]
+    pool += [Tags(1, subframe, symbol) for subframe in (1, 2, 3, 6, 7, 8) for symbol in (0, 2, 6, 10)]
+    for c in range(6):
+        for tags in rng.sample(pool, 8):
+            case.add_either(c, tags, 1)
     return case
 
 
@@ -250,6 +283,7 @@ CASES = {
     "mbsfn": mbsfn,
     "short_long": short_long,
     "commit": commit,
+    "commit_hold": commit_hold,
     "mixed": mixed,
 }
 

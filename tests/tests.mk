@@ -76,3 +76,35 @@ test-gate-enables-fails:
 	    $(GATE_ENABLES_FAILS)/workload.log) -eq 12
 	test $$(grep -c 'u_lane_[0-5]\.u_rotator\.u_gain_gate failed, [1-9][0-9]* cycles open without data, 0 closed' \
 	    $(GATE_ENABLES_FAILS)/workload.log) -eq 6
+
+.PHONY: test-commit-hold test-commit-hold-fails
+
+# COMMIT of a second set while one carrier's first beats wait at the input
+COMMIT_HOLD_BENCH = tb/prm_tb_pkg.sv tests/commit_hold/commit_hold_tb.sv
+
+# $(1) folder, $(2) RTL files
+define commit_hold_files
+	mkdir -p $(1)
+	printf '%s\n' $(abspath $(2) $(TEST_MODELS) $(COMMIT_HOLD_BENCH)) > $(1)/files.f
+endef
+
+test-commit-hold:
+	$(call commit_hold_files,$(TESTS_OUT)/commit_hold,$(TOP_RTL))
+	$(call simulate,$(TESTS_OUT)/commit_hold/files.f,commit_hold_tb) 2>&1 | tee $(TESTS_OUT)/commit_hold/run.log
+	grep -q '^COMMIT HOLD PASS' $(TESTS_OUT)/commit_hold/run.log
+
+# The test must refuse an RTL copy whose start record takes the carrier's live
+# set when the first beat leaves the input skid.
+COMMIT_HOLD_FAILS = $(TESTS_OUT)/commit_hold_fails
+COMMIT_HOLD_PATCH = tests/commit_hold/live_set.patch
+
+test-commit-hold-fails:
+	rm -rf $(COMMIT_HOLD_FAILS)
+	mkdir -p $(COMMIT_HOLD_FAILS)/rtl
+	cp $(TOP_RTL) $(COMMIT_HOLD_FAILS)/rtl/
+	patch -d $(COMMIT_HOLD_FAILS) -p1 --fuzz=0 --no-backup-if-mismatch < $(COMMIT_HOLD_PATCH)
+	$(call commit_hold_files,$(COMMIT_HOLD_FAILS),$(addprefix $(COMMIT_HOLD_FAILS)/rtl/,$(notdir $(TOP_RTL))))
+	! $(call simulate,$(COMMIT_HOLD_FAILS)/files.f,commit_hold_tb) > $(COMMIT_HOLD_FAILS)/run.log 2>&1
+	grep 'carrier [0-5] symbol [0-9]* accepted [0-9]* cycles before the COMMIT write of trial [0-5] came out with set [01], expected set [01]' \
+	    $(COMMIT_HOLD_FAILS)/run.log
+	test $$(grep -c 'accepted [0-9]* cycles before the COMMIT write of trial [0-5] came out with set' $(COMMIT_HOLD_FAILS)/run.log) -eq 12
