@@ -33,6 +33,11 @@ Clocks and resets
      - APB reset, asserted low, asynchronous assertion, release synchronized
        to ``apb_clk``
 
+In functional mode ``core_clk`` may also run at any period up to 10 ns, and
+every cycle count of this document holds there. ``apb_clk`` may stop while
+PENDING is 0. The core domain then keeps its configuration and its traffic,
+and the APB side resumes when the clock returns.
+
 Each reset must be held low for its minimum length:
 
 .. list-table::
@@ -138,7 +143,7 @@ the block keeps a state, idle or open:
      - Beat with ``first``
      - Beat without ``first``
    * - idle
-     - opens a symbol with this beat's tags and the carrier's committed
+     - opens a symbol with this beat's tags and the carrier's
        configuration
      - dropped, and the carrier's DROP count is incremented
    * - open
@@ -162,21 +167,24 @@ needed beat are ignored and not counted.
 release until the committed configuration has been loaded into the core
 domain.
 
-Sustained rate. The block accepts one beat per cycle when the carriers are
-interleaved so that no carrier receives more than 16 of any 32 consecutive
-accepted beats. A lane maps one symbol in 1207 cycles (1200 REs and 7
-cycles between symbols) in either mode, so over windows longer than its
-buffering (12 beats of input FIFO and 128 beats of layer buffer) a carrier
-may receive at most one symbol's beats per 1207 cycles. A carrier that
-receives beats faster back-pressures the input once its lane's buffering
-fills. Any order is mapped correctly.
+Sustained rate. The block accepts one beat per cycle while no carrier
+receives more than 16 of any 32 consecutive accepted beats and no carrier
+holds more than 140 accepted beats that its lane has not yet mapped (12
+beats of input FIFO and 128 of layer buffer). A carrier that holds more can
+back-pressure the input. A lane maps one symbol in 1207 cycles (1200 REs
+and 7 cycles between symbols) in either mode, so a carrier that is sent
+symbols faster than that gathers beats. The input is one stream with one
+``s_axis_tready``, so a beat whose lane has no room holds every beat
+accepted after it, and a stalled grid output of one carrier delays the
+others. Any order is mapped correctly.
 
 Input hold-off. Each carrier also queues the start records of a few
 symbols, so the first beat of a symbol can be held at the input until an
 earlier symbol of the same carrier starts mapping. The hold-off is bounded
 for a run of symbols that one carrier sends back to back, which means that
-every beat of the run is valid from the cycle after the carrier's previous
-beat was accepted and no other beat is sent between them. Number the
+every beat of the run after its first is valid from the cycle after the
+carrier's previous beat was accepted and no other beat is sent between
+them. The first beat of the run may follow any pause. Number the
 symbols of the run from 0. If each has 1 to 12 beats and the carrier's grid
 output has its ready held high during the run, the first beat of symbol m
 (m of 4 or more) is accepted at least 13 - b cycles before the beat of
@@ -215,9 +223,11 @@ There are six grid streams, N = 0 to 5, one per carrier.
      - beat taken when both are high
 
 Each symbol is sent as 1200 beats, k = 0 to 1199 in order, and a carrier's
-symbols leave in the order in which their first beats arrived. While the
-core reset is asserted every ``mN_axis_tvalid`` is low, and a symbol that was
-partly sent is not completed. A receiver must treat a beat with ``first`` as
+symbols leave in the order in which their first beats arrived. A symbol can
+start on its grid output before its close, once all the beats that it needs
+have arrived, and extra beats that follow are still dropped and counted in
+LONG. While the core reset is asserted every ``mN_axis_tvalid`` is low, and
+a symbol that was partly sent is not completed. A receiver must treat a beat with ``first`` as
 the end of any unfinished symbol.
 
 Grid read latency. From the cycle in which a lane reads a grid word to the
@@ -258,11 +268,13 @@ APB3 slave
 
 An access to an address not in the map, a write to a read-only register, and
 a write of COMMIT = 1 while a commit is pending end with ``apb_pslverr``
-high. Such a write changes nothing, and such a read returns 0. From metal
-revision 1 on, STATUS is writable (bit 2 write 1 to clear), so a write to it
-ends without ``apb_pslverr``, leaves bits 1:0 as they are, and returns the
-register's value from before the write as read data, as a write to CTRL
-does. Bits 31:3 of STATUS read 0 in every revision.
+high. Such a write changes nothing. The first two return 0 as read data,
+and every other transfer, a write included, returns the register as it
+stood in the cycle before the transfer completes, which is its setup phase
+when the transfer does not wait. From metal revision 1 on, STATUS is
+writable (bit 2 write 1 to clear), so a write to it ends without
+``apb_pslverr`` and leaves bits 1:0 as they are. Bits 31:3 of STATUS read
+0 in every revision.
 
 Registers
 ---------
@@ -294,7 +306,8 @@ Global registers:
      - RO, bit 2 W1C from metal revision 1
      - 0
      - bit 0 PENDING: a commit or reload is in progress; bit 1 CORE_READY:
-       the core domain is out of reset and holds the committed set; bit 2
+       the core domain is out of reset and holds a loaded set, after an APB
+       reset alone the one that it held before; bit 2
        COMMIT_REFUSED (metal revision 1 on, reads 0 before): set when a
        write of COMMIT = 1 is refused because a commit is pending, cleared
        by a write of STATUS with bit 2 = 1
@@ -355,11 +368,18 @@ Per-carrier registers, at 0x100 + 0x20 x c for carrier c = 0 to 5:
      - bits 15:0, beats dropped while the carrier was idle
 
 CFG, STEP and GAIN read back the value last written, which takes effect
-only at the next commit. A symbol uses the committed set as it stood when
-its first beat was accepted, for all of its resource elements. The counts
-are kept in the core domain, saturate at 0xFFFF, and clear only on a core
-reset. The APB side reads a snapshot that is refreshed at least once every
-64 ``apb_clk`` periods.
+only at the next commit. A symbol uses the set loaded in the core domain
+when its first beat was accepted, however long that beat then waits inside
+the block, for all of its resource elements.
+
+The counts are kept in the core domain, saturate at 0xFFFF, and clear only
+on a core reset. DROP and BAD_DEST count a beat when it leaves the input
+buffer, which can be later than its acceptance (section Layer symbol input,
+Sustained rate). SHORT and LONG count a symbol when its lane has walked its
+1200 REs and reached its close, before the lane starts the carrier's next
+symbol. The APB side reads a snapshot that is refreshed at least once every
+64 ``apb_clk`` periods. After an APB reset the counts read 0 until the
+first refresh, within 64 ``apb_clk`` periods of the release.
 
 Where requests meet
 -------------------
@@ -390,11 +410,13 @@ Where requests meet
        in between the order is free, but every symbol uses one whole set
    * - core reset alone
      - core-domain state and counts are cleared and the grid buffers are
-       marked empty; the APB
-       registers and the committed set are kept, and the committed set is
-       transferred again after the reset ends, without a new commit;
-       ``s_axis_tready`` stays low until it has loaded, and PENDING reads 1
-       meanwhile
+       marked empty. The APB registers and the committed set are kept, and
+       the committed set is transferred again after the reset ends, without
+       a new commit. ``s_axis_tready`` stays low until it has loaded.
+       PENDING reads 1 from at most two ``core_clk`` and three ``apb_clk``
+       periods after the reset is asserted until the set has loaded, and a
+       COMMIT accepted before PENDING rises gives the set that the reload
+       carries
    * - APB reset alone
      - the APB registers and the committed set return to their reset
        values; the core domain keeps the configuration that it holds until
@@ -457,8 +479,8 @@ stream is credit-flow-controlled; the others are valid and ready streams.
        that FIFO
    * - ``sym_valid``, ``sym_ready``, ``sym_record[90:0]``
      - in, out, in
-     - start record of one symbol: tags and the committed set latched at
-       its first beat
+     - start record of one symbol: its tags and its carrier's configuration
+       (specification, section Configuration transfer)
    * - ``rsv_valid``, ``rsv_ready``, ``rsv_class[2:0]``
      - in, out, in
      - one class per subcarrier, k = 0 to 1199

@@ -38,11 +38,12 @@ Reserved positions
 
 Every k of a symbol has one class. Cell RS, sync and PBCH positions follow
 3GPP TS 36.211 (sections 6.10.1.2, 6.11 and 6.6.4) for normal cyclic prefix
-and two antenna ports. With ``v_shift = CELL_ID mod 6``,
+and two antenna ports, and MBSFN RS positions follow section 6.10.2.2 for
+15 kHz subcarrier spacing. With ``v_shift = CELL_ID mod 6``,
 ``sym`` and ``sf`` the tags, the first rule that applies gives the class:
 
 1. MBSFN region: ``mbsfn = 1`` and ``sym >= 2``. The class is MBSFN RS if
-   ``sym`` is 2 or 10 and k is odd, or ``sym`` is 6 and k is even. All other
+   ``sym`` is 2 or 10 and k is even, or ``sym`` is 6 and k is odd. All other
    k are data.
 2. Cell RS: ``sym`` is 0, 4, 7 or 11 (with ``mbsfn = 1`` only 0). With
    ``l = sym mod 7``, port 0's offset is ``v0 = 0`` for l = 0 and 3 for
@@ -287,18 +288,20 @@ The interface document (section Clocks and resets) requires 64
 The core logic alone needs 6 ``core_clk`` periods: two for the release
 synchronizer, two for the lag of ``lane_rst_n``, one for the lane's
 register of it, and the edge at which the last register, possibly behind a
-clock gate, takes the reset. The longer need is the crossing. At the first
-``core_clk`` edge of a reset, the acknowledges and the loaded flag of
-``prm_cfg_cdc`` fall, and the APB side must see them low before the core
-leaves reset. The reset is then seen on the APB side whatever the phase of
-the handshake, and the reload follows as a fresh transfer. The APB side
-samples these flags through a two-stage synchronizer and one register,
-three ``apb_clk`` periods (30 ns). One
-``apb_clk`` period for the phase between the clocks and one ``core_clk``
-period for the first core edge, which is 10 ns in shift mode, give 50 ns.
-At 943 ps that is 54 ``core_clk`` periods. 64 are required, which leaves
-ten periods of margin and is 60.4 ns in functional mode and 640 ns in
-shift mode.
+clock gate, takes the reset. The longer need is the crossing. The core side
+of ``prm_cfg_cdc`` is reset by a registered copy of the synchronizer
+output, so its acknowledges and loaded flag fall at the second
+``core_clk`` edge of a reset, and the APB side must see them low before
+the core leaves reset. The reset is then seen on the APB side whatever the
+phase of the handshake, and the reload follows as a fresh transfer. The
+APB side samples these flags through a two-stage synchronizer and one
+register, three ``apb_clk`` periods (30 ns). One ``apb_clk`` period for the
+phase between the clocks and two ``core_clk`` periods for the first two
+core edges give about 42 ns at 943 ps, which is 45 periods, and 60 ns in
+shift mode. 64 periods are required, which leaves 19 periods of margin and
+is 60.4 ns in functional mode and 640 ns in shift mode. The floor of 50 ns
+covers the need at periods below 0.645 ns, where 64 periods fall short of
+it.
 
 At the first ``apb_clk`` edge of an APB reset, both requests of the APB
 side fall. The core side must then see the configuration request low
@@ -330,11 +333,17 @@ loaded flag as they were, and after a core reset the APB side sends its
 set again once it leaves its own reset. PENDING reads 1 from the COMMIT write until
 the handshake is idle again, and by then the core uses the new set.
 
-The core domain holds the live copy. At the first beat of each symbol of a
-carrier, the distributor latches that carrier's live configuration with the
-symbol's tags into the start record, which travels with the symbol to its
-lane. A symbol therefore uses one whole set for all of its REs, whatever
-commits follow.
+The core domain holds the live copy. A first beat waits at the head of the
+distributor's input skid buffer (two entries) while its carrier has no
+record credit or no layer credit, and a commit can land meanwhile. Each
+beat in the skid buffer therefore keeps a copy of its carrier's live set,
+taken in the cycle after its acceptance, and the start record of a symbol
+takes the copy kept with its first beat, together with the symbol's tags.
+A first beat that leaves the skid buffer in the cycle after its acceptance
+takes the live set of that cycle. A symbol thus uses the set as it stood
+just after the edge at which its first beat was accepted, however long that
+beat waits, and one whole set for all of its REs. The start record travels
+with the symbol to its lane.
 
 After every core reset the core side has no configuration, and its loaded
 flag, which reads as CORE_READY, is 0. The APB side then starts a
@@ -379,15 +388,18 @@ the 3600 cycles of the input and 5% for the pipeline and the buffer swap.
 Input order
 ~~~~~~~~~~~
 
-The input runs at one beat per cycle as long as no carrier receives more
-than 16 of any 32 consecutive accepted beats. A lane maps every symbol in
-1207 cycles (1200 REs and 7 cycles between symbols), whatever its data
-count and mode, so over windows longer than the lane's buffering (the
-12-beat input FIFO and the 128-beat layer buffer) a carrier may receive at
-most one symbol's beats per 1207 cycles, or the lane's buffers fill and
-back-pressure the input. A CDD symbol of 800 data REs sent at one beat in
-two, for example, arrives in 800 cycles and leaves about 135 beats waiting.
-Any order is mapped correctly.
+The input runs at one beat per cycle under the two conditions of the
+interface document (section Layer symbol input). The first, no carrier
+receiving more than 16 of any 32 consecutive accepted beats, follows from
+the layer buffers below. The second bounds the beats that a carrier holds
+before its lane maps them. A lane maps every symbol in 1207 cycles (1200
+REs and 7 cycles between symbols), whatever its data count and mode, so a
+carrier that is sent faster gathers beats in its lane's 12-beat input FIFO
+and 128-beat layer buffer. The bound of 140 counts only these two, and the
+prefetch FIFO of 12 words per layer adds some margin. A CDD symbol of 800
+data REs sent at one beat in two, for example, arrives in 800 cycles and
+leaves about 135 beats waiting, while a full SFBC symbol sent so leaves
+about 150, beyond the bound. Any order is mapped correctly.
 
 The lane's input FIFO holds ``LYR_CREDITS`` = 12 beats. The credit loop,
 from a send at the distributor through the two strip stages, the lane's
@@ -1550,7 +1562,8 @@ Crossings and resets. The crossings keep one core period, now 833 ps, with
 the hold check void (section Corners and OCV). The APB side's timing is
 unchanged, and the handshake takes the same number of core cycles, so its
 latency in time shrinks. The minimum ``core_rst_n`` of 64 periods is
-53.3 ns at 833 ps, still above the 50 ns that the crossing needs.
+53.3 ns at 833 ps, above the floor of 50 ns and the 41.7 ns that the
+crossing needs at that period.
 
 Clock-gate enables. A clock gate's enable must settle before the gate's own
 clock edge, which comes earlier than the registers behind the gate by the
