@@ -15,12 +15,15 @@ puts [format "repair: setup slack %.1f ps, hold slack %.1f ps before" $setup_sla
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # repair, with unchanged cells locked
+# Setup is repaired to 20 ps, since the reroute of the repaired nets took
+# 8 ps from the layer paths to the farthest lane after a repair to 0 ps.
+set top_eco_setup_margin 20
 set block [ord::get_db_block]
 set before [eco_net_signatures $block]
 set masters [eco_masters $block]
 global_route -start_incremental
 repair_electrical
-repair_timing -setup -setup_margin $top_setup_margin
+repair_timing -setup -setup_margin $top_eco_setup_margin
 repair_timing -hold -hold_margin $top_eco_hold_margin
 set moving [eco_changed_cells $block $masters]
 puts "repair: [llength $moving] cells added or resized"
