@@ -670,3 +670,66 @@ the specification carries each fix.
      - The interface gives both periods. Hold is checked at SS, TT and FF
        by sign-off in both modes, and the plan lists the checks.
      - sign-off of both fast configurations
+
+MBSFN parity and the set of a waiting first beat
+------------------------------------------------
+
+Two faults of the top were found at its ports after release 1.3, and the
+change that mends them was then reviewed by working cases through it
+against the specification and the interface document. P1 and P2 are the
+faults, P3 and P4 the review's results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high, wrong REs on the air
+     - Carrier 2 with MBSFN_ID 221 in SFBC, one symbol with tags symbol
+       10, subframe 7, mbsfn 1. The beat of k = 0 carried a data RE, port
+       0 (26, -113), where TS 36.211 section 6.10.2.2 puts the MBSFN RS,
+       port 0 r(30) (-5793, -5793). Rule 1 of the reserved positions had
+       the reverse parity, so a receiver took its MBSFN channel estimate
+       from data REs.
+     - The MBSFN RS lies on even k in symbols 2 and 10 and on odd k in
+       symbol 6 (k = 2m for l other than 0, 2m + 1 for l = 0). The
+       generator, the model and its equalization self-test follow it.
+     - bench runs ``mbsfn``, ``sequential`` and ``first_flag``, and the
+       model's self-test
+   * - P2
+     - high, wrong REs on the air
+     - Set A committed, six one-beat symbols on carrier 1 back to back, set
+       B committed at core cycle 2745. The fifth symbol, accepted at cycle
+       942, waited at the head of the input skid for a record credit until
+       about cycle 3350, took its record then, and left with set B.
+     - Each skid entry keeps its carrier's set from the cycle after its
+       acceptance, and the start record takes that copy (specification,
+       section Configuration transfer).
+     - ``make test-commit-hold`` and ``make test-commit-hold-fails``
+   * - P3
+     - none
+     - The review held that the standard gives k = 2m + 1 for l other than
+       0, so that the MBSFN RS of symbols 2 and 10 would be on odd k. It
+       worked from memory, without the standard.
+     - None. The standard's equation for 15 kHz is k = 2m for l other than
+       0 and k = 2m + 1 for l = 0, with l = 2 in the even slot and l = 0
+       and 4 in the odd slot, which rule 1 follows. No check of the project
+       is independent of this reading, since the model's self-test builds
+       its receiver from the same rule.
+     - none
+   * - P4
+     - none
+     - Every transition of the two-entry skid (empty, head only, both;
+       head leaving or waiting; a beat taken or not), a commit in every
+       cycle, and a core reset in every state. The review ran the new and
+       the earlier distributor side by side for 11 seeds of 400,000 cycles
+       with random credit stalls and found no record with another set, no
+       mixture of sets, no unknown control output and no difference at the
+       ports other than the set.
+     - None needed.
+     - the review's own bench, outside the project

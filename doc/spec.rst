@@ -628,8 +628,11 @@ as synthesized for release 1.0 and 17,195 for release 1.1, which adds the
 REVISION register, against the 15,000 first planned. The difference is
 mostly the holding register of the configuration transfer (492 flops,
 section Configuration transfer) and its read path, and the plan takes the
-measured size. The 573 spare cells and their ties (section Spare cells)
-are counted on their own.
+measured size. The copies of the set kept with the two entries of the
+input skid (section Configuration transfer), 169 flops with their selects,
+bring the base top to 17,985 cells in the sign-off's count of its
+synthesized netlist. The 573 spare cells and their ties (section Spare
+cells) are counted on their own.
 Standard-cell rows exist in the strip and in a band of 24 rows along the
 north edge, two rows above the lanes. Every scan port of the lanes must
 meet a buffer at the top, and without rows near the north edge these ports
