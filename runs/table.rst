@@ -838,3 +838,135 @@ Records of the runs marked with a name are in this folder.
      - 0
      - runs/signoff.csv unchanged
      - speed_grade.rst
+   * - top-mend-1
+     - top, both grades
+     - 9289dd7
+     - routed, base and fast tops in the working build
+     - base +40.6, fast -13.5 (s_axis_tvalid to an input-skid clock gate enable), flow
+     - n/a
+     - base +16.5, fast +4.8
+     - none
+     - 0
+     - n/a
+     - top_mend.rst
+   * - top-mend-2
+     - top, both grades
+     - c738b7d
+     - routed, base and fast tops in the working build
+     - base +15.1, fast +1.5, flow
+     - 0
+     - base +15.5, fast +6.8
+     - none
+     - 0
+     - n/a
+     - top_mend.rst
+   * - so-base-timing
+     - top
+     - c738b7d
+     - signoff run signoff/prm_top.toml --only timing on the working build, 8 passed
+     - +19.3
+     - 0
+     - +15.4
+     - n/a
+     - n/a
+     - n/a
+     - top_mend.rst
+   * - so-fast-timing
+     - top
+     - c738b7d
+     - signoff run signoff/prm_top.fast.toml --only timing on the working build, 8 passed
+     - +1.5
+     - 0
+     - +4.8
+     - n/a
+     - n/a
+     - n/a
+     - top_mend.rst
+   * - ci-top-function
+     - top
+     - c738b7d
+     - signoff run signoff/prm_top.toml --only lock,design,bench,coverage,mutants on the working build: bench 16 of 16, coverage 3 of 3, mutants 2 of 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_mend.rst
+   * - eco-top-mend-1
+     - top ECO
+     - c738b7d
+     - routed ECO of the new base top, repair to 0 ps
+     - -8.1 (u_lane_5/lyr_data[33], finish stage)
+     - n/a
+     - +17.4
+     - none
+     - 0
+     - n/a
+     - top_mend.rst
+   * - clean-10
+     - both
+     - fd3deb7
+     - make signoff in a fresh clone, stopped by hand during the first builds once eco-top-mend-1 had missed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_mend.rst
+   * - ci-17
+     - both
+     - fd3deb7
+     - .ci/run in a fresh clone with an empty HOME, ci exit 0 in 13 min 28 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_mend.rst
+   * - eco-top-mend-2
+     - top ECO
+     - e57456b
+     - routed ECO of the new base top, repair to 20 ps
+     - +21.1 (finish stage)
+     - 0
+     - +17.4
+     - none
+     - 0
+     - n/a
+     - top_mend.rst
+   * - so-eco-timing
+     - top ECO
+     - e57456b
+     - signoff run signoff/prm_top.toml -D variant=eco --only timing on the working build, 8 passed
+     - +23.9
+     - 0
+     - +17.2
+     - n/a
+     - n/a
+     - n/a
+     - top_mend.rst
+   * - clean-11
+     - both
+     - e57456b
+     - make signoff in a fresh clone with an empty build folder (--record), exit 0 in 2 h 1 min; seven SIGNOFF PASS, every own check passing
+     - tops: base +19.3, eco +23.9, metal +19.2, fast +1.5; lanes as recorded
+     - 0
+     - tops: base +15.4, eco +17.2, metal +15.5, fast +4.8
+     - none
+     - 0
+     - top cells 4,577.97 (base), 4,651.05 (eco), 4,379.28 (fast)
+     - top_mend.rst
+   * - handoff-11
+     - both
+     - e57456b
+     - make handoff on clean-11's build: views of base, eco, metal and fast, 24 files each in its manifest, exit 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_mend.rst
