@@ -441,13 +441,13 @@ lane and 1.4% to the top.
      - sum of the lane row and the row above
 
 The table above holds the drop of runs lane-route-5 and top-route-3.
-Release 1.2 (clean run clean-7) draws far less and measures 0.222% (VDD)
-and 0.194% (VSS) in the lane and 0.543% and 0.686% at the top, so the strap
-drop that the specification derives for 62.94 mW per lane is on the safe
-side.
+The base grade now draws far less and measures 0.222% (VDD) and 0.194%
+(VSS) in the lane and 0.586% and 0.758% at the top (clean run clean-11), so
+the strap drop that the specification derives for 62.94 mW per lane is on
+the safe side.
 
-Release 1.2 draws 159.9 mW at TT on the sustained workload (sign-off of
-clean-7), of which 150.1 mW are the six lanes at 25.02 mW each. Release 1.1
+The base grade draws 159.9 mW at TT on the sustained workload (sign-off of
+clean-11), of which 150.1 mW are the six lanes at 25.02 mW each. Release 1.1
 drew 387.9 mW, with 63.07 mW per lane. The difference is clock gating: each
 SRAM is clocked only in the cycles in which its chip enable is high, and the
 rotator's stages only when they take a valid element (specification,
@@ -865,26 +865,25 @@ pin, the supply straps and the feed points are the same, and so are the
 ports and registers of the interface document. Its views are written by
 ``make handoff-fast`` into ``build/handoff/fast`` (netlists, SDC of both
 modes, LEF, Liberty at SS, TT and FF, SPEF, DEF and GDS of both levels).
-The figures below come from the release runs of release 1.3 in clean run
-clean-9 of commit 5c94598, and those of the base grade, equal in clean-9,
-from release 1.2 (clean-7). The hand-off views of both grades were written
-from clean-9's build.
+The figures below come from the sign-off runs of clean run clean-11 of
+commit e57456b, and the hand-off views of both grades were written from
+its build.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Base grade (release 1.2, clean-7)
+     - Base grade
      - Fast grade
    * - ``core_clk``, functional mode
      - 943 ps
      - 833 ps
    * - mean latency of the top's registers from the pin, SS / TT / FF
-     - 569.3 / 423.9 / 338.1 ps
-     - 591.8 / 441.8 / 352.6 ps
+     - 552.2 / 410.1 / 326.5 ps
+     - 604.6 / 451.2 / 360.2 ps
    * - port-register skew at SS, functional mode, limit 5% of the period
-     - 16.9 ps of 47.2 ps
-     - 19.1 ps of 41.7 ps
+     - 16.6 ps of 47.2 ps
+     - 9.0 ps of 41.7 ps
    * - input budget on ``s_axis_*`` and ``mN_axis_tready``
      - 425 ps max, 0 min
      - 425 ps max, 0 min
@@ -899,15 +898,16 @@ from clean-9's build.
      - 833 ps
    * - power at TT on the workload
      - 159.93 mW
-     - 165.46 mW (bound 181.0 mW)
+     - 166.72 mW (bound 181.0 mW)
    * - static IR drop at the top, VDD / VSS
-     - 0.543% / 0.686%
-     - 0.577% / 0.771%
+     - 0.586% / 0.758%
+     - 0.575% / 0.835%
 
 The port budgets are the same in absolute time, so the chip's own budget
 around the block does not change, and the hand-off SDC of each grade names
-its own reference register for them (``u_distributor.record_stage[14]``'s
-clock pin in the fast grade). ``scan_en``, the scan ports and ``apb_clk``
+its own reference register for them (the clock pin of
+``u_rsv_gen_4.queue[1][29]`` in the fast grade and of
+``u_distributor.u_input_skid.spare_data[132]`` in the base grade). ``scan_en``, the scan ports and ``apb_clk``
 keep their timing of the base grade.
 
 To swap the grades, an integrator takes the fast grade's views in place of

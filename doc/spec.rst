@@ -1581,7 +1581,7 @@ stay as they are, and the rest of the power scales with the clock. At the
 release 1.2 lane's 9.2 mW outside them, that gives about 26.2 mW a lane and
 about 168 mW for the top, against the bounds of 28.3 and 181.0 mW, which
 are release 1.2's figures scaled by 1200/1060. Sign-off of the routed fast
-designs read 25.69 and 165.46 mW.
+designs reads 25.69 and 166.72 mW (clean run clean-11).
 
 Hold at FF. The heavier wires of the updated kit add delay to data and
 clock wires alike. Hold between registers depends on the part of the clock
