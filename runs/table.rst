@@ -970,3 +970,14 @@ Records of the runs marked with a name are in this folder.
      - n/a
      - n/a
      - top_mend.rst
+   * - ci-18
+     - both
+     - 82f2f79
+     - .ci/run in a fresh clone with an empty HOME, ci exit 0 in 17 min 31 s, commit_hold and its failing copy included
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_mend.rst

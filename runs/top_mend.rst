@@ -261,3 +261,10 @@ Not run: the locked bench's ``commit`` run on the RTL of 124cf5c, and any
 seed other than 1 in the sign-off bench. The MBSFN parity rests on the
 standard's equation alone, since the model's self-test builds its receiver
 from the same rule.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone with an empty HOME passed on commit fd3deb7
+(run ci-17, 13 min 28 s) and on commit 82f2f79 (run ci-18, 17 min 31 s),
+with ``test-commit-hold`` and ``test-commit-hold-fails`` in ``make ci``.
