@@ -981,3 +981,14 @@ Records of the runs marked with a name are in this folder.
      - n/a
      - n/a
      - top_mend.rst
+   * - release-11
+     - both
+     - e57456b
+     - signoff run ... --release on clean-11's build for all seven designs, one at a time, 18:09 to 19:53 UTC; seven SIGNOFF PASS, record check 18 of 18 (lanes) and 19 of 19 (tops)
+     - as recorded
+     - 0
+     - as recorded
+     - none
+     - 0
+     - every recorded figure equal to runs/signoff.csv
+     - clean_11_release.txt

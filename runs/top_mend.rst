@@ -268,3 +268,13 @@ Continuous integration
 ``.ci/run`` in a fresh clone with an empty HOME passed on commit fd3deb7
 (run ci-17, 13 min 28 s) and on commit 82f2f79 (run ci-18, 17 min 31 s),
 with ``test-commit-hold`` and ``test-commit-hold-fails`` in ``make ci``.
+
+Release runs
+------------
+
+The sign-off command's release runs (``--release``, each with its own
+``--out``) on clean-11's build, one at a time from 18:09 to 19:53 UTC (run
+release-11), gave SIGNOFF PASS for all seven designs, and each record check
+passed (18 of 18 items for the lanes, 19 of 19 for the tops), so every
+recorded figure equals ``runs/signoff.csv``. The excerpt is
+``runs/clean_11_release.txt``.
